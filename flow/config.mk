@@ -29,9 +29,9 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/layer_rc.tcl
 
 # Synthesis
+# The script synthesizes flat and maps logic with ABC once, after clock gating and flop mapping.
 export SYNTH_SCRIPT          = $(PROJECT_DIR)/flow/synth.tcl
 export SYNTH_HIERARCHICAL    = 0
-export SYNTH_ARGS            = -noabc
 export ADDER_MAP_FILE        =
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 export CLOCK_GATE_MIN_FLOPS  = 8

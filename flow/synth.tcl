@@ -4,23 +4,50 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
-# Coarse synthesis, flat or with the larger modules kept
-set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
-  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
-if { $::env(SYNTH_HIERARCHICAL) } {
-  synth -run :fine
-  convert_liberty_areas
-  keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
-  synth -flatten -run coarse:fine {*}$synth_args
-} else {
-  synth -flatten -run :fine {*}$synth_args
-}
-synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+# Map arrays to registers before the coarse passes
+# Yosys's memory passes merge the ports of an array into wider words (a [8][8] array of bytes into two
+# words of 256 bits), so its flops took names that sign-off's reading of the RTL gives to other bits.
+# Mapped here as sign-off reads them, each word keeps its index.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
+# Coarse and fine synthesis, flat, in the steps of Yosys's synth script without ABC
+# Every pass keeps don't-care bits (-keepdc), and the flop pass runs without its SAT step, which
+# reasons in two-valued logic. Otherwise a register bit whose written value is constant (the upper
+# bits of a slot index that follow from the lane pair) loses its flop, because its reset value is
+# undefined, and sign-off's comparison with the RTL finds no partner for it or for the registers
+# that it feeds (23 registers on a synthesis without -keepdc).
+yosys proc
+check
+flatten
+opt_expr -keepdc
+opt_clean
+check
+opt -nodffe -nosdff -keepdc
+fsm
+opt -keepdc
+wreduce -keepdc
+peepopt
+opt_clean
+alumacc
+share
+opt -keepdc
+memory -nomap
+opt_clean
+opt -fast -mux_undef -mux_bool -undriven -fine -keepdc
+memory_map
+opt -mux_undef -mux_bool -undriven -fine -keepdc
+techmap -map +/techmap.v -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -fast -keepdc
+hierarchy -check
+check
 
 chformal -remove
 delete t:\$print
 renames -wire
-opt -purge
+opt -purge -keepdc
 
 # Name each flop after the register that it holds
 # Naming appends the cell type (count$_DFF_P_), and output nets are renamed later by buffering,
@@ -71,11 +98,11 @@ if { [env_var_exists_and_non_empty ADDER_MAP_FILE] } {
   extract_fa
   techmap -map $::env(ADDER_MAP_FILE)
   techmap
-  opt -fast -purge
+  opt -fast -purge -keepdc
 }
 techmap -map $::env(LATCH_MAP_FILE)
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
-opt
+opt -keepdc
 setundef -zero
 
 # Map logic for the clock period

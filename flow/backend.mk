@@ -17,7 +17,7 @@ GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts <(sed '/^\# Final report/,$$d' flow/con
   flow/route_pre_global.tcl
 ROUTE_INPUTS = $(FLOW_STAMPS)/global-route flow/route_pre_detail.tcl scripts/product_rules.tcl \
   <(echo detailed routing threads $(ROUTE_CORES))
-ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl flow/route_pre_global.tcl scripts/product_rules.tcl <(sed '/^\# Final report/,$$d' flow/config_backend.mk) \
+ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco_extract.tcl flow/eco.tcl flow/route_pre_global.tcl scripts/product_rules.tcl <(sed '/^\# Final report/,$$d' flow/config_backend.mk) \
   <(echo eco threads $(ROUTE_CORES))
 FINAL_INPUTS = $(FLOW_STAMPS)/eco flow/config_backend.mk flow/final_pre.tcl flow/final_report.tcl \
   flow/cts_report.tcl
@@ -60,6 +60,8 @@ route: global-route
 # The ECO writes 5_2_route.odb again, which the flow's fill step reads.
 eco: route
 	$(call flow_stage,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/5_route.odb,\
+	  $(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract && \
+	  grep -q "^ECO extraction: done" $(FLOW_LOGS)/5_2_eco_extract.log && \
 	  $(ORFS_BACKEND) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco && \
 	  grep -q "^ECO: done" $(FLOW_LOGS)/5_2_eco.log && \
 	  $(ORFS_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc)

@@ -30,17 +30,10 @@ proc eco_report { label } {
   }
 }
 
-# Extract the routed parasitics and read them into every corner
-# The extraction lands in a process corner of its own, which the timing corners do not see, so the
-# SPEF is written and read back once for each corner (the kit has one set of extraction rules).
-proc eco_extract { stem } {
-  if { ![info exists ::eco_process_corner] } {
-    define_process_corner -ext_model_index 0 X
-    set ::eco_process_corner X
-  }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/$stem.spef
-  write_spef $spef
+# Read the routed parasitics into every corner
+# The kit has one set of extraction rules, so every corner reads the same SPEF. It comes from a
+# session of its own (eco_extract.tcl), since extraction changes the wires that routing then reads.
+proc eco_read_spef { spef } {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -59,7 +52,7 @@ proc eco_net_signature { net } {
   return [lsort $pins]
 }
 
-eco_extract 5_2_eco_routed
+eco_read_spef $::env(RESULTS_DIR)/5_2_eco_routed.spef
 eco_report "routed"
 
 # Signatures of the routed signal nets before the repair
@@ -75,8 +68,44 @@ foreach inst [$::eco_block getInsts] {
   set ::eco_master([$inst getName]) [[$inst getMaster] getName]
 }
 
-# Repair slew and capacitance, then setup and hold
+# Buffer the clock pins whose slew is over the target at the slow corner
+# The tree builder sizes on its own estimates, and long leaf wires reach some clock pins with more
+# slew than sign-off allows (60 ps at the typical corner, about 64 ps at the slow one). Each such
+# group of pins on one net gets a buffer at its centre, ahead of the timing repair.
+proc eco_clock_slew { target } {
+  set groups [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if { $slew > $target } {
+      dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set count 0
+  dict for {net pins} $groups {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      set x [expr { $x + ([$box xMin] + [$box xMax]) / 2.0 }]
+      set y [expr { $y + ([$box yMin] + [$box yMax]) / 2.0 }]
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set x [expr { $x / [llength $pins] / $dbu }]
+    set y [expr { $y / [llength $pins] / $dbu }]
+    insert_buffer -net [get_nets $net] -load_pins $pins -buffer_cell BUFx12_ASAP7_75t_SL \
+      -location [list $x $y] -buffer_name eco_clkbuf_$count -net_name eco_clknet_$count
+    puts [format "ECO: clock buffer %d at (%.1f, %.1f) um for %d pins of %s" $count $x $y [llength $pins] $net]
+    incr count
+  }
+  puts "ECO: $count clock buffers for pins over $target ps at the slow corner"
+}
+
+# Repair clock slew, data slew and capacitance, then setup and hold
+# Data slew is held below sign-off's 320 ps at every corner with a margin, since the fast corner's
+# Liberty allows more.
 global_route -start_incremental
+eco_clock_slew 60
+set_max_transition 300 [current_design]
 repair_design_helper
 repair_timing_helper
 
@@ -102,7 +131,7 @@ foreach inst $locked {
 check_placement -verbose
 
 # Take the wires off every net whose pins changed or moved, so that only those are routed again
-set rerouted 0
+set ::eco_rerouted {}
 foreach net [$::eco_block getNets] {
   if { [$net getSigType] in {POWER GROUND} } {
     continue
@@ -115,10 +144,27 @@ foreach net [$::eco_block getNets] {
   if { $wire != "NULL" } {
     odb::dbWire_destroy $wire
   }
-  incr rerouted
+  lappend ::eco_rerouted $net
+  set ::eco_reroute_name($name) 1
 }
-puts "ECO: $rerouted nets to route again"
+puts "ECO: [llength $::eco_rerouted] nets to route again"
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Keep the guides of the changed nets only
+# Detailed routing routes every net that has a guide, over its old wires, so the guides of the
+# global routing stage that the database still holds would make it start every net again (1.7 million
+# violations in the first pass, runs route-05 and eco-01).
+set kept 0
+foreach net [$::eco_block getNets] {
+  if { [$net getSigType] in {POWER GROUND} || [info exists ::eco_reroute_name([$net getName])] } {
+    continue
+  }
+  if { [llength [$net getGuides]] > 0 } {
+    $net clearGuides
+    incr kept
+  }
+}
+puts "ECO: guides cleared on $kept routed nets"
 
 # Route the changed nets
 proc eco_route { } {
@@ -134,8 +180,12 @@ if { ![design_is_routed] } {
   error "ECO: the design has unrouted nets."
 }
 
-# Report on the new routes with their extraction
-eco_extract 5_2_eco_rerouted
-eco_report "rerouted"
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
+# Report on the new routes with their extraction, after the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_eco_rerouted.spef
+eco_read_spef $::env(RESULTS_DIR)/5_2_eco_rerouted.spef
+eco_report "rerouted"
 puts "ECO: done"

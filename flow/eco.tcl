@@ -2,8 +2,8 @@
 #
 # One round: the extracted parasitics in every corner, repair of slew, setup and hold, legalization
 # that moves only the new and resized cells, and detailed routing of the nets whose pins changed.
-# Every other routed net keeps its wires. Reads 5_2_route_drt.odb and writes 5_2_route.odb, which the
-# fill step of the flow then takes.
+# Every other routed net keeps its wires. Reads 5_2_route_drt.odb and writes 5_2_route_eco.odb, which
+# the final stage does not take yet.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
@@ -170,9 +170,8 @@ puts "ECO: guides cleared on $kept routed nets"
 proc eco_route { } {
   set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1 \
     -drc_report_iter_step 5]
-  if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
-    lappend route_arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-  }
+  # The passes stop at 12: after that the count no longer fell, and each pass took 9 minutes (run route-06).
+  lappend route_arguments -droute_end_iter 12
   detailed_route {*}$route_arguments
 }
 eco_route
@@ -180,7 +179,7 @@ if { ![design_is_routed] } {
   error "ECO: the design has unrouted nets."
 }
 
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
 
 # Report on the new routes with their extraction, after the database is written
 define_process_corner -ext_model_index 0 X

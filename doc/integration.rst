@@ -7,11 +7,12 @@ supplies on M9. You place one instance for each uplink carrier. This guide gives
 route, supply and time the block in the chip. The ports and registers themselves are specified in the
 Prasiolite-UCI interface document.
 
-The block is not signed off yet. Every figure below names the run it comes from. The routed database is
-that of run route-05 and its sign-off run signoff-02, built from the RTL with the standard code tables.
-Figures marked route-02 or signoff-01 come from the earlier database and are kept where route-05 has none.
-Figures will change when the
-frozen RTL is routed.
+The block is not signed off yet, and release 1.0 is not built. Every figure below names the run it comes
+from. The routed database is that of run route-05 and its sign-off run signoff-02, built from the RTL with
+the standard code tables. Figures marked route-02 or signoff-01 come from the earlier database and are kept
+where route-05 has none. The current synthesis (run synth-02) changes the netlist's register names and 138
+flops; run route-06 took it through detailed routing only, so no view of it exists yet, and the figures
+here will change with the first final database of it.
 
 Views
 -----

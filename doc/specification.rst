@@ -478,6 +478,24 @@ only tighten it:
 
 A rules report proves all three on the final database.
 
+Synthesis and timing closure
+----------------------------
+
+Synthesis maps every array to registers before its coarse passes, in the way that sign-off reads the RTL,
+and keeps don't-care bits in every pass, so each RTL register keeps a flop named after it and sign-off's
+comparison with the RTL finds a partner for all of them (``runs/synth-02.rst``). A register bit that is
+always written with a constant keeps its flop for that reason.
+
+Setup and hold are repaired after the clock tree and on the global routes, there on the worst 5% of the
+failing endpoints with a hold margin of 10 ps. An ECO stage (``make eco``) repairs once more on the routed
+database with its extracted parasitics, read into every corner: clock pins with more than 60 ps of slew at
+the slow corner get a buffer at the centre of their group, data slew is held below 300 ps, and setup and
+hold are repaired. Only the new and resized cells are legalized, and only the nets whose pins changed are
+routed again, over the wires of all the others. Extraction for the stage runs in a session of its own, since
+it reorders the wires of every net, which detailed routing then reads as violations (``runs/eco-01.rst``).
+The stage is not yet in the chain to the final database: its routing leaves shorts between the new cells'
+nets and wires that it may not move (run route-06).
+
 Sizes and margins
 -----------------
 

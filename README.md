@@ -18,48 +18,54 @@ place-06 is `runs/placed.png`.
 
 ## Status
 
-The block is routed but **not signed off**. Run route-05 took the RTL with the standard code tables (rtl
-tree 058fcf6) from an empty `build/` to a routed GDS with no detailed-routing violation, and the whole
-`signoff run` then ran on it (run signoff-02). Its verdict was SIGNOFF FAIL only because the pending rows
-of routing and DRC found nothing left to hold: both checks are clean, and those rows are removed. The open
-checks are rtl, slack, clocks and electrical, each in `signoff/pending` with its figure.
+The block is routed but **not signed off**, and **release 1.0 is not built**. The last whole sign-off run
+is still run signoff-02 on the routed database of run route-05 (the RTL with the standard code tables, rtl
+tree 058fcf6), whose open checks were rtl, slack, clocks and electrical, each in `signoff/pending` with its
+figure; routing and DRC were clean.
 
-Since route-02 and signoff-01, setup at the slow corner went from -290.9 ps to -54.7 ps by sign-off's own
-extraction, the routing markers from 2 to 0, the DRC width markers from 509 to 0, the clock insertion delay
-from 444.5 ps to 284.6 ps, and the clock trunks off M6 and M7 from 671 nets to 53. Still open: setup, hold at
-one to 21 endpoints, core clock skew (106.6 ps at the slow corner, with the memories clocked early), 53 trunk
-nets, slew, and the `rtl` check.
+Since then, synthesis maps arrays and keeps don't-care bits as sign-off reads the RTL, and sign-off's `rtl`
+check, which found 1,657 registers without a partner on route-05, passes on the synthesized netlist
+(run synth-02). On run route-06's routed database the same check finds a partner for every register, but 22
+registers of the APB descriptor queue's entry 2 now have a different clock or edge than in the RTL and the
+synthesized netlist (equiv fails on them too); that is not traced yet. The ECO stage now repairs setup, hold, slew and clock-pin slew on the
+extracted routed database, and routes only the changed nets over the others' wires, after two faults were
+found and fixed (run eco-01). Its routing still leaves shorts on M2 between the new cells' nets and wires it
+may not move, so it is out of the chain to the final database.
 
-Sources of the figures: run route-05 (the clock tree and global routing of commit 60cac5d, detailed routing
-of the same inputs, the final stage on the detailed-routing database with the ECO stage left out, and a
-by-hand rename of 1,024 memory-buffer nets on the final database, which commit 9faf2d2 makes in the flow),
-the project checks on it (`make checks`), run signoff-02 on it, run cts-exp-01 (the clock tree alone), and
-`.ci/run` on clean checkouts of commit 40fb3c4 (run place-07, 2,841 s) and of commit 73985b3 (2,764 s, the same
-placement). The current commit rebuilds the same
-stages except the memory-buffer net names, which change from placement on.
+A release run (`make signoff` on a clean clone of commit f201784 with an empty `build/`, run route-06) went
+through detailed routing with no violation and was stopped in the ECO stage, whose routing stood at 54
+violations after eight passes of 9 minutes and 45 GB each. On that routed database setup is -42.6 ps at the
+slow corner (98 endpoints) and hold -0.0 ps at the fast corner; the clock tree is worse than route-05's
+(skew 178.6 ps, insertion 342.3 ps at the slow corner, by the project script).
+
+Sources of the figures: runs route-05 and signoff-02 (the last final database and its whole sign-off run),
+route-06 (the new synthesis through detailed routing), synth-02 and eco-01, and `.ci/run` on clean
+checkouts of commit 40fb3c4 (run place-07, 2,841 s) and of commit 73985b3 (2,764 s). HEAD's flow rebuilds route-06's stages through detailed routing, and then the final stage on the
+detailed-routing database, which no run has done yet with this synthesis.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock | 800 MHz at SS, 0.63 V, 100 C | routed: -50.1 ps WNS, 117 endpoints, -1.69 ns TNS at SS by the final report (failing); sign-off: -54.7 ps at SS in `func`, 234 of 39,303 endpoints, worst from LLR memory read data into `u_polar.stage8` | route-05, signoff-02 |
-| hold | met at SS and FF | routed: -17.4 ps at SS and -13.0 ps at FF, one endpoint each, by the final report (failing); sign-off: -3.9 ps at SS and -2.0 ps at TT (one endpoint, from `scan_in[15]`), -5.5 ps at FF (21 endpoints, worst `iq_in_valid` to an IQ clock gate clone) in both modes | route-05, signoff-02 |
-| core clock insertion delay | at most 350 ps | 284.6 ps SS, 201.7 ps FF by the project script on the routed database, one corner a session | checks on route-05 |
-| core clock skew | at most 80 ps | 106.6 ps SS, 82.3 ps FF (failing): registers from 202.8 to 284.6 ps, memories from 177.9 to 231.2 ps at SS | checks on route-05 |
+| core clock | 800 MHz at SS, 0.63 V, 100 C | routed: -50.1 ps WNS, 117 endpoints, -1.69 ns TNS at SS by the final report (failing); sign-off: -54.7 ps at SS in `func`, 234 of 39,303 endpoints, worst from LLR memory read data into `u_polar.stage8`; with the new synthesis, routed: -42.6 ps at SS on 98 endpoints (SPEF in every corner, before the ECO stage) | route-05, signoff-02, route-06 |
+| hold | met at SS and FF | routed: -17.4 ps at SS and -13.0 ps at FF, one endpoint each, by the final report (failing); sign-off: -3.9 ps at SS and -2.0 ps at TT (one endpoint, from `scan_in[15]`), -5.5 ps at FF (21 endpoints, worst `iq_in_valid` to an IQ clock gate clone) in both modes; with the new synthesis, routed: +10.3 ps at SS, -0.0 ps at FF (one endpoint) | route-05, signoff-02, route-06 |
+| core clock insertion delay | at most 350 ps | 284.6 ps SS, 201.7 ps FF by the project script on the routed database, one corner a session; 342.3 ps SS with the new synthesis | checks on route-05 and route-06 |
+| core clock skew | at most 80 ps | 106.6 ps SS, 82.3 ps FF (failing): registers from 202.8 to 284.6 ps, memories from 177.9 to 231.2 ps at SS; 178.6 ps SS with the new synthesis, 72 registers behind balancing delay buffers late | checks on route-05 and route-06 |
 | clock port skew, slew | signoff's bars | port skew passes; clock slew 72.7 ps against 60 ps at 5 IQ pipeline clock pins at TT (failing) | signoff-02 |
 | polar code word, N = 1,024 | at most 5,120 cycles | 4,928 at the ports | bench run `workload` |
 | standard code words | decoded | 25 code words (9 from sionna, 1 segmented, 5 hand-derived polar with parity-check bits, 10 hand-derived (32, O)) decoded by the model and by bench run `standard_codes` | `runs/rtl-freeze.rst` |
-| size | about 50,000 placed instances (estimate); 100,000 cells planned in the limits | 94,993 cells after synthesis, 100,158 placed instances | route-05 |
+| size | about 50,000 placed instances (estimate); 100,000 cells planned in the limits | 95,617 cells after synthesis with the current script (94,993 on route-05), 100,158 placed instances on route-05 | synth-02, route-05 |
 | outline | 2:1, 52% utilization at the floorplan | 2:1 274.86 x 137.43 um, 50.84% at the floorplan, 53.14% routed | checks on route-05 |
 | static IR drop | at most 3% per rail | 1.99% (14.0 mV) on VDD, 1.77% on VSS at TT with the workload's activity and 2 mW a memory | signoff-02 |
-| routing | clean | 0 detailed-routing violations, 819,080 um of wire | route-05 |
+| routing | clean | 0 detailed-routing violations, 819,080 um of wire (route-06: 0, 850,397 um) | route-05, route-06 |
 | DRC | no class of error beyond a stock block's | clean: no marker beyond the 17 rules that stock blocks break too, in the 79 windows checked | signoff-02 |
 | reserved M6 and M7 tracks | empty | 0 of 3,643,600 routed boxes in a reserved group | rules report, route-05 |
 | padding | one site each side | 0 of 30,066 padded cells without a free site | rules report, route-05 |
-| clock trunk layers | M6 and M7 only | 53 of 715 trunk nets with 1,253.9 um off M6 and M7 (failing) | rules report, route-05 |
+| clock trunk layers | M6 and M7 only | 53 of 715 trunk nets with 1,253.9 um off M6 and M7 (failing); route-06: 70 of 1,049 nets, 1,247.2 um | rules report, route-05, route-06 |
 | SLVT share | at most 35% of cells | 14.17% of the cells | checks on route-05 |
 | scan | 16 chains balanced within one flop, two domain changes | 16 chains over 11,996 flops, two domain changes through lockup latches; shift simulation passes through every chain (after the net rename) | checks on route-05 |
 | global routing | no overflow | 0 overflow, 27.6% of the resources | route-05 |
 | coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | place-07 (CI) |
 | mutants | 85% overall, 70% in control logic | 90% overall (27 of 30), 95% in control logic | place-07 (CI) |
+| final netlist matches the RTL | sign-off's `rtl` check | on route-05's final database 1,657 registers without a partner (failing); passes on the synthesized netlist of the current script; on route-06's routed database every register has a partner, 22 registers' clocks differ (failing) | signoff-02, synth-02, route-06 |
 
 ## What is closed and what is open
 
@@ -76,7 +82,8 @@ Closed:
   mapping), made for a functional defect and shown by tests that failed first.
 - Top-level testbench: twelve runs pass; signoff's bench, coverage and mutants checks pass and run in CI.
   The four-state reset check (`make x-check`) passes and is part of `make signoff`.
-- Constraints by mode, synthesis with every flop named after its register, scan-flop swap, product rules,
+- Constraints by mode, synthesis with every flop named after its register and arrays mapped as sign-off
+  reads them (`runs/synth-02.rst`), scan-flop swap, product rules,
   floorplan, memory and pin placement, power grid, global placement, scan stitching and resizing, with the
   early sign-off check and the floorplan check in CI.
 - A routed GDS of the RTL with the standard tables with no detailed-routing violation (run route-05), the
@@ -90,23 +97,30 @@ Closed:
 
 Open (each signoff miss also stands in `signoff/pending`):
 
-- Setup: -50.1 ps at the slow corner on 117 endpoints by the final report. The worst path, in the polar
-  decoder's compare-and-select logic, loses 202 ps on one wire of a 32-load net and 38 ps to clock skew.
-- Hold: one endpoint at each corner, -17.4 ps at SS and -13.0 ps at FF by the final report.
-- ECO stage: `make eco` exists but is out of the chain to the final database. Its timing view read the
-  extracted parasitics into a corner of its own, and detailed routing after its repair started every net
-  again instead of the changed ones (`runs/route-05.rst`).
-- Clock skew: 106.6 ps at SS and 82.3 ps at FF. The memories are clocked 25 to 50 ps before the registers,
-  because the tap step charges their clock wires for routing that did not cost it, and the registers alone
-  span 82 ps at SS.
-- Clock trunk layers: 53 trunk nets still run 1,253.9 um off M6 and M7 beyond pin access; detailed routing
-  takes no layer range per net.
-- Sign-off's `rtl` check: 1,657 RTL registers have no partner and 190 next states differ, although every
-  flop now carries its register's name and equivalence with the synthesized netlist passes; not traced yet.
-- Data slew over 320 ps at 127 pins at the slow corner, and clock slew of 72.7 ps at 5 IQ clock pins.
+- Setup: -50.1 ps at the slow corner on 117 endpoints by route-05's final report; -42.6 ps on 98 endpoints
+  on route-06's routed database. The worst paths are in the polar decoder's compare-and-select logic.
+- Hold: -17.4 ps at SS and -13.0 ps at FF by route-05's final report; -0.0 ps at FF on route-06.
+- ECO stage: out of the chain to the final database. Its repair closes setup to -6.1 ps on one endpoint
+  and hold on the extracted parasitics of route-06, but the routing of the changed nets leaves shorts on
+  M2 against wires that it may not move (54 violations after eight passes on route-06, 30 on route-05's
+  database), at up to 45 GB. Routing the nets over the new cells as well (8,383 more) had not converged
+  when it was stopped (`runs/eco-01.rst`). The stage now stops after 12 passes.
+- Clock skew: 106.6 ps at SS on route-05, 178.6 ps on route-06, where 72 registers behind the balancing
+  step's delay buffers arrive up to 60 ps after the rest once routed. The memories are clocked early, since
+  the tap step charges their clock wires for routing that did not cost it.
+- Clock trunk layers: 53 trunk nets still run 1,253.9 um off M6 and M7 beyond pin access on route-05;
+  detailed routing takes no layer range per net.
+- Sign-off's `rtl` and `equiv` checks: on route-06's routed database 22 registers of
+  `u_apb_regs.u_queue.g_entry[2].data` have a clock or edge that differs from the RTL and from the
+  synthesized netlist; the clock-gate cloning and the balancing buffers are the suspects, not traced yet.
+  Every register has a partner by name now (`runs/synth-02.rst`).
+- Data slew over 320 ps at 127 pins at the slow corner, and clock slew of 72.7 ps at 5 IQ clock pins
+  (signoff-02); the ECO stage repairs both, out of the chain.
+- The placement of the new synthesis is more congested (the placement report's global route left 33
+  overflows, where route-05's left none); the global routing stage ends without overflow.
 - The cell count is above the requirement's estimate of 50,000 placed instances. `PE_PER_PATH` = 2 would
   save only 4.5% and miss the cycle requirement, so 4 stays (`runs/synth-01.rst`).
-- Release 1.0 is not built: no release run, no tag.
+- Release 1.0 is not built: the release run (route-06) was stopped in the ECO stage; no tag.
 
 ## Building and testing
 
@@ -117,7 +131,7 @@ the polar sequence). It runs the model tests, checks that `tests/cases/` matches
 which it holds to the early sign-off check and to the floorplan targets.
 
 `.ci/run` passed in 2,841 s on a clean checkout of commit 40fb3c4 (run place-07) and in 2,764 s on commit
-73985b3, against an aim of 20 minutes. The sign-off groups took 308 s at 10 threads (design 9 s, bench 38 s, coverage 44 s, mutants 306 s)
+73985b3, against an aim of 20 minutes. @@CI6@@ The sign-off groups took 308 s at 10 threads (design 9 s, bench 38 s, coverage 44 s, mutants 306 s)
 beside the flow, which bounds the time at 2,808 s: synthesis 7.3 min, floorplan and its checks 6.4 min,
 placement 21.3 min (global placement 17 min), the placement report 9.8 min (a global route for congestion
 and a drop estimate) and the early sign-off and floorplan checks 2 min. Before, the same checks ran one
@@ -134,7 +148,7 @@ placement from CI, which the requirements place there.
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and placement targets that `signoff` does not measure |
 | `make cts`, `make global-route`, `make route` | clock trees, global and detailed routing |
-| `make eco` | setup and hold repair on the extracted routed database, and routing of the changed nets, into a database of its own; not yet in the chain to `make final` (see Open) |
+| `make eco` | the ECO stage on the routed database, into a database of its own: extraction in a session of its own, clock-pin and data slew, setup and hold repair on the extracted parasitics, legalization of the new and resized cells only, routing of the changed nets; out of the chain to `make final` (see Open) |
 | `make final` | fill, GDS and the final report, one corner a session |
 | `make views`, `make views-check` | the hand-off views, and their read-back with the tools that consume them |
 | `make rules` | the rules report (clock trunk layers, padding, reserved tracks) |

@@ -12,7 +12,8 @@ ORFS_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # Each stage hashes the settings of its own and the earlier stages only.
 CTS_INPUTS = $(FLOW_STAMPS)/place flow/config.mk <(sed '/^\# Routing/,$$d' flow/config_backend.mk) \
-  flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl scripts/product_rules.tcl constraints/*.sdc
+  flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl scripts/product_rules.tcl constraints/*.sdc \
+  scripts/check_clock_pins.tcl
 GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts <(sed '/^\# Final report/,$$d' flow/config_backend.mk) \
   flow/route_pre_global.tcl
 ROUTE_INPUTS = $(FLOW_STAMPS)/global-route flow/route_pre_detail.tcl scripts/product_rules.tcl \
@@ -44,6 +45,7 @@ $(FLOW_RESULTS)/3_4_place_resized.odb:
 cts: $(FLOW_RESULTS)/3_4_place_resized.odb
 	$(call flow_stage,cts,$(CTS_INPUTS),$(FLOW_RESULTS)/4_cts.odb,\
 	  $(ORFS_BACKEND) do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts && \
+	  CLOCK_PINS_DB=$(FLOW_RESULTS)/4_cts.odb openroad -no_splash -exit scripts/check_clock_pins.tcl && \
 	  $(call stage_report,4_cts,placement))
 
 global-route: cts

@@ -10,8 +10,8 @@ CHECKS_WORK    ?= build/checks
 CLOCK_CORNERS  ?= slow fast
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
-CHECK_TARGETS = check-utilization check-clock-tree check-vt-mix check-pins check-macros check-scan \
-  check-scan-shift
+CHECK_TARGETS = check-utilization check-clock-pins check-clock-tree check-vt-mix check-pins check-macros \
+  check-scan check-scan-shift
 
 # Take each corner's Liberty list from the platform, as the flow reads it
 # Expanded only where a recipe uses it.
@@ -51,6 +51,9 @@ check-clock-tree:
 	    CTS_DB=$(CTS_DB) CTS_SPEF=$(CTS_SPEF) CLOCK_CORNER=$$corner \
 	    openroad -threads 4 -no_splash -exit scripts/check_clock_tree.tcl || status=1; \
 	  done; exit $$status)
+
+check-clock-pins:
+	$(call run_check,$@,Clock pins,CLOCK_PINS_DB=$(FINAL_DB) openroad -no_splash -exit scripts/check_clock_pins.tcl)
 
 check-vt-mix:
 	$(call run_check,$@,Vt mix,FINAL_DB=$(FINAL_DB) openroad -no_splash -exit scripts/check_vt_mix.tcl)

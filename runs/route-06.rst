@@ -109,9 +109,14 @@ Rules report and sign-off's netlist checks on the routed database
 
 The names now match: no RTL register is without a partner (1,657 on route-05). The 22 registers all belong
 to ``u_apb_regs.u_queue.g_entry[2].data``, and the undecided next states are those that the check could not
-separate from them. On route-05 equiv passed, so a step after synthesis moved those registers to another
-clock net with this netlist; the clock-gate cloning before the tree and the balancing step's delay buffers
-are the steps that move registers between clock nets. It is not traced yet.
+separate from them. On route-05 equiv passed. A trace of their clock pins in the routed database (a short
+OpenROAD script, not committed) finds them on the net of the clock-gate clone
+``u_apb_regs.u_queue.g_entry[2].u_gate.u_icg_clone13``, whose CLK pin is unconnected: those 22 registers
+receive no clock, which is a functional fault of the flow, not of the check. The clone is made before the
+tree with CLK on its gate's clock net (``flow/cts_pre.tcl``); the neighbouring entries' clone 13 is on a leaf
+of the ``clk_apb`` tree. Which later step left the pin unconnected is not traced. Several clones of
+neighbouring gates are placed at the same point before the tree is built, since each goes to the centre of
+its cluster and the entries' registers are interleaved, which the tree builder may not expect.
 
 What was measured and what was not
 ----------------------------------

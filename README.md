@@ -27,7 +27,8 @@ Since then, synthesis maps arrays and keeps don't-care bits as sign-off reads th
 check, which found 1,657 registers without a partner on route-05, passes on the synthesized netlist
 (run synth-02). On run route-06's routed database the same check finds a partner for every register, but 22
 registers of the APB descriptor queue's entry 2 now have a different clock or edge than in the RTL and the
-synthesized netlist (equiv fails on them too); that is not traced yet. The ECO stage now repairs setup, hold, slew and clock-pin slew on the
+synthesized netlist (equiv fails on them too): the clock-gate clone that drives them has its clock pin
+unconnected in that database. Which step after the clone was made left it so is not traced yet. The ECO stage now repairs setup, hold, slew and clock-pin slew on the
 extracted routed database, and routes only the changed nets over the others' wires, after two faults were
 found and fixed (run eco-01). Its routing still leaves shorts on M2 between the new cells' nets and wires it
 may not move, so it is out of the chain to the final database.
@@ -112,7 +113,11 @@ Open (each signoff miss also stands in `signoff/pending`):
   detailed routing takes no layer range per net.
 - Sign-off's `rtl` and `equiv` checks: on route-06's routed database 22 registers of
   `u_apb_regs.u_queue.g_entry[2].data` have a clock or edge that differs from the RTL and from the
-  synthesized netlist; the clock-gate cloning and the balancing buffers are the suspects, not traced yet.
+  synthesized netlist: their clock-gate clone (`u_apb_regs.u_queue.g_entry[2].u_gate.u_icg_clone13`) has
+  its CLK pin unconnected, a functional fault of the flow; the step that left it so is not traced yet.
+  A new check (`scripts/check_clock_pins.tcl`, in `make checks` and after the clock tree stage) fails on
+  any unconnected clock pin: it fails on route-06's tree database and passes on route-05's, so the flow
+  now stops at the tree on this netlist until the cause is fixed.
   Every register has a partner by name now (`runs/synth-02.rst`).
 - Data slew over 320 ps at 127 pins at the slow corner, and clock slew of 72.7 ps at 5 IQ clock pins
   (signoff-02); the ECO stage repairs both, out of the chain.

@@ -24,14 +24,16 @@ tree 058fcf6), whose open checks were rtl, slack, clocks and electrical, each in
 figure; routing and DRC were clean.
 
 Since then, synthesis maps arrays and keeps don't-care bits as sign-off reads the RTL, and sign-off's `rtl`
-check, which found 1,657 registers without a partner on route-05, passes on the synthesized netlist
-(run synth-02). On run route-06's routed database the same check finds a partner for every register, but 22
-registers of the APB descriptor queue's entry 2 now have a different clock or edge than in the RTL and the
-synthesized netlist (equiv fails on them too): the clock-gate clone that drives them has its clock pin
-unconnected in that database. Which step after the clone was made left it so is not traced yet. The ECO stage now repairs setup, hold, slew and clock-pin slew on the
-extracted routed database, and routes only the changed nets over the others' wires, after two faults were
-found and fixed (run eco-01). Its routing still leaves shorts on M2 between the new cells' nets and wires it
-may not move, so it is out of the chain to the final database.
+check, which found 1,657 registers without a partner on route-05, passes on the synthesized netlist (run
+synth-02). On run route-06's routed database the same check finds a partner for every register, but 22
+registers of the APB descriptor queue's entry 2 have no clock there: the clock-gate clone that drives them
+has its clock pin unconnected after the tree step (equiv fails on them too). Which step left it so is not
+traced yet, and a new clock-pin check now stops the flow after the tree when it happens.
+
+The ECO stage now repairs setup, hold, slew and clock-pin slew on the extracted routed database, and routes
+only the changed nets over the others' wires, after two faults were found and fixed (run eco-01). Its
+routing still leaves shorts on M2 between the new cells' nets and wires it may not move, so it is out of the
+chain to the final database.
 
 A release run (`make signoff` on a clean clone of commit f201784 with an empty `build/`, run route-06) went
 through detailed routing with no violation and was stopped in the ECO stage, whose routing stood at 54
@@ -41,8 +43,9 @@ slow corner (98 endpoints) and hold -0.0 ps at the fast corner; the clock tree i
 
 Sources of the figures: runs route-05 and signoff-02 (the last final database and its whole sign-off run),
 route-06 (the new synthesis through detailed routing), synth-02 and eco-01, and `.ci/run` on clean
-checkouts of commit 40fb3c4 (run place-07, 2,841 s) and of commit 73985b3 (2,764 s). HEAD's flow rebuilds route-06's stages through detailed routing, and then the final stage on the
-detailed-routing database, which no run has done yet with this synthesis.
+checkouts of commit 40fb3c4 (run place-07, 2,841 s) and of commit 73985b3 (2,764 s). On HEAD, `make
+signoff` rebuilds route-06's stages and stops after the clock tree at the new clock-pin check; no final
+database of the new synthesis exists yet.
 
 | target | requirement | measured | source |
 |---|---|---|---|

@@ -140,7 +140,7 @@ which it holds to the early sign-off check and to the floorplan targets.
 
 `.ci/run` passed in 2,841 s on a clean checkout of commit 40fb3c4 (run place-07) and in 2,764 s on commit
 73985b3, against an aim of 20 minutes. A clean-clone `.ci/run` of commit f528d68 (the new synthesis) was
-started in this session: its sign-off groups passed in 296 s, and its flow stages have the same input hashes
+started on 2026-12-21: its sign-off groups passed in 296 s, and its flow stages have the same input hashes
 as run route-06's, whose placement, placement report, floorplan check and early sign-off passed; it had not
 ended when this was written. Its placement report will take longer than before, since the global route
 for congestion needed 45 extra passes on route-06 (33 min beside other runs) against 16 on route-05. The sign-off groups took 308 s at 10 threads (design 9 s, bench 38 s, coverage 44 s, mutants 306 s)

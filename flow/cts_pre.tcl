@@ -94,6 +94,31 @@ puts "Clock tree: $clone_count clock gate clones for [llength $gates] gates"
 
 source $::env(PROJECT_DIR)/scripts/product_rules.tcl
 
+# Legalize the clones before the tree is built
+# A clone sits at its cluster's centre, and two clones of neighbouring gates can take the same
+# point. The tree builder keeps one sink for each pin location, so the second clone's CLK pin was
+# left unconnected and its 22 registers had no clock (run route-06). The legalizer gives every
+# clone a site of its own, with the padding of the product rules.
+detailed_placement
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set root_net [[$clone_block findBTerm [get_full_name $source]] getNet]
+    set pin_points [dict create]
+    foreach iterm [$root_net getITerms] {
+      if { [$iterm getIoType] != "INPUT" || [[[$iterm getInst] getMaster] isBlock] } {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set key "$x $y"
+      if { [dict exists $pin_points $key] } {
+        utl::error FLW 963 "Clock sinks [dict get $pin_points $key] and [[$iterm getInst] getName] of [$root_net getName] share the pin location $key; the tree builder would drop one."
+      }
+      dict set pin_points $key [[$iterm getInst] getName]
+    }
+  }
+}
+puts "Clock tree: clones legalized, no two sinks of a clock source net at one pin location"
+
 # Estimate clock wires at M5 values
 # The platform's clock wire (51 ohm/um) is far above any routing layer's, and the tree
 # builder would size the tree for it.

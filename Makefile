@@ -48,7 +48,7 @@ early: place
 # Rebuild to GDS, write the views and the rules report, run the project checks and the whole sign-off
 # The clock tree check reads the routed database with its extracted parasitics.
 # A failed rules report or check does not stop the rest, and the target fails at the end.
-signoff: views routed-image
+signoff: views routed-image place-report
 	$(MAKE) rules; rules_status=$$?; \
 	$(MAKE) checks CTS_DB=$(FLOW_RESULTS)/6_final.odb CTS_SPEF=$(FLOW_RESULTS)/6_final.spef; checks_status=$$?; \
 	$(MAKE) x-check; x_status=$$?; \

@@ -28,9 +28,8 @@ FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth flow/config.mk flow/layer_rc.tcl flow/fl
   flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/floorplan_checks.tcl \
   scripts/product_rules.tcl
 PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/config.mk flow/place_pre.tcl flow/place_post.tcl scripts/scan_stitch.tcl \
-  flow/place_report.tcl \
-  constraints/*.sdc \
-  flow/layout_image.py scripts/product_rules.tcl
+  constraints/*.sdc scripts/product_rules.tcl
+PLACE_REPORT_INPUTS = $(FLOW_STAMPS)/place flow/place_report.tcl flow/layout_image.py
 
 # Run a stage only when the content of its inputs has changed
 # Dates are no guide, because every checkout is laid anew. $(1) stage, $(2) inputs, $(3) result, $(4) commands
@@ -46,7 +45,7 @@ define flow_stage
 	fi
 endef
 
-.PHONY: synth floorplan place check-floorplan
+.PHONY: synth floorplan place place-report check-floorplan
 
 synth:
 	$(call flow_stage,synth,$(SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb,\
@@ -60,7 +59,13 @@ floorplan: synth
 
 place: floorplan
 	$(call flow_stage,place,$(PLACE_INPUTS),$(FLOW_RESULTS)/3_4_place_resized.odb,\
-	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized && \
+	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized)
+
+# Report the placement: timing, a global route for congestion, the IR estimate and the placed picture
+# A stage of its own, outside CI: its global route took 37 of the 82 minutes of CI on the current
+# synthesis (run route-06), and no check that CI runs reads it. make signoff runs it.
+place-report: place
+	$(call flow_stage,place-report,$(PLACE_REPORT_INPUTS),$(FLOW_WORK)/placed.png,\
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report && \
 	  grep -q "^Place report: done" $(FLOW_LOGS)/3_place_report.log && \
 	  $(PYTHON_EXE) flow/layout_image.py $(FLOW_REPORTS)/place_layout.txt $(FLOW_WORK)/placed.png 2400)

@@ -25,12 +25,15 @@ export ENABLE_DPO           = 0
 # One SLVT buffer size builds every tree, and the non-default rule goes on the trunk before routing,
 # because the resizer stops on trunk nets that carry one (ODB-0445). Leaf clusters hold up to the
 # 24 registers of a clock gate clone within 30 um, since one leaf net of six registers took 80 ps
-# on the global routes of run route-03.
+# on the global routes of run route-03. The tree builder counts the clock gates' clock pins as macro
+# sinks, which it clusters four to a leaf within 84 um by default: those leaf wires took up to 89 ps
+# and 280 ps of slew once routed, against 9.5 ps estimated (run route-06), so they are held to 20 um.
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/cts_pre.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 24 \
-  -sink_clustering_max_diameter 30 -repair_clock_nets -balance_levels \
+  -sink_clustering_max_diameter 30 -macro_clustering_size 4 -macro_clustering_max_diameter 20 \
+  -repair_clock_nets -balance_levels \
   -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL -apply_ndr none
 
 # Routing

@@ -177,9 +177,11 @@ estimate_parasitics -placement
 # A memory hung beside a register leaf came out about 90 ps after the registers that read it (run
 # route-01), and a memory buffer moved up the tree got an input wire of 100 um that cost 80 ps more
 # once routed (run route-02). Each memory's buffer instead taps the tree net, within 60 um of it,
-# whose arrival brings the memory nearest the earliest register leaf. The input wire is charged at
-# 0.8 ps a micron, the gap between routed and estimated delay seen on that wire. A memory that still
-# comes out early by more than the margin gets a tree buffer in front of it.
+# whose arrival brings the memory nearest the earliest register leaf. The input wire is charged for
+# the gap between routed and estimated delay, which grows with the square of its length: 80 ps at
+# 100 um. A charge of 0.8 ps a micron left the memories up to 50 ps before the earliest register
+# once routed (run route-06). A memory that still comes out early by more than the margin gets a
+# tree buffer in front of it; the last of six passes only reports.
 proc memory_pin_arrival { iterm } {
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   return [get_property $pin arrival_max_rise]
@@ -226,10 +228,15 @@ proc tree_taps { root } {
 }
 set memory_margin 15.0
 set memory_reach [expr { round(60.0 * $dbu) }]
-set wire_charge [expr { 0.8 / $dbu }]
+proc wire_charge { distance } {
+  set microns [expr { double($distance) / $::cts_dbu }]
+  return [expr { 0.008 * $microns * $microns }]
+}
+set ::cts_dbu $dbu
 set memory_keys [dict keys $memory_pins]
 set memory_tried [dict create]
-for { set pass 1 } { $pass <= 4 } { incr pass } {
+set memory_passes 6
+for { set pass 1 } { $pass <= $memory_passes } { incr pass } {
   # Find the earliest register leaf and the tree taps of each clock
   set window [dict create]
   set taps [dict create]
@@ -279,7 +286,7 @@ for { set pass 1 } { $pass <= 4 } { incr pass } {
         lappend current_distance [expr { abs($other_x - $x) + abs($other_y - $y) }]
       }
     }
-    set arrival [expr { $arrival + $wire_charge * [tcl::mathfunc::min {*}$current_distance] }]
+    set arrival [expr { $arrival + [wire_charge [tcl::mathfunc::min {*}$current_distance]] }]
     dict set memory_tried $index [[$input getNet] getName] 1
     set best NULL
     set best_error [expr { abs($arrival - $target) }]
@@ -291,13 +298,13 @@ for { set pass 1 } { $pass <= 4 } { incr pass } {
         continue
       }
       set distance [expr { abs($tap_x - $x) + abs($tap_y - $y) }]
-      set error [expr { abs([memory_pin_arrival $iterm] + $stage + $wire_charge * $distance - $target) }]
+      set error [expr { abs([memory_pin_arrival $iterm] + $stage + [wire_charge $distance] - $target) }]
       if { $error < $best_error - 5.0 } {
         set best $iterm
         set best_error $error
       }
     }
-    if { $pass == 4 } {
+    if { $pass == $memory_passes } {
       set action "final"
     } elseif { $arrival > $target + $memory_margin || $arrival < $target - $memory_margin } {
       if { $best != "NULL" } {

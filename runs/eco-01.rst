@@ -54,7 +54,23 @@ probe       No change at all: route-05's database loaded,       0 violations thr
             more routing passes for nets that the markers name  the release run's placement. Stopped there to give
                                                                 the release run the cores and the memory; the
                                                                 extra passes were never reached.
+6           Every signal and clock net loses its wires and      On route-06's routed database (not route-05's), at
+            keeps its guide, so detailed routing starts from    8 threads beside other runs: the same repair as
+            the guides as in the routing stage (an environment  route-06's stage (13 clock buffers, 23 slew
+            switch in a scratch copy of ``eco.tcl``, not        buffers, 146 cells resized, 281 hold buffers; setup
+            committed)                                          -6.1 ps on the SPEF). Routing read 45,648
+                                                                violations in the first pass and 0 after 22 passes
+                                                                (about 100 minutes, 20.8 GB), 850,858 um. On its
+                                                                own extraction setup came out at -74.9 ps (68
+                                                                endpoints) at the slow corner and hold at -11.4 ps
+                                                                (4 endpoints) at the fast corner: worse than
+                                                                before the repair (-42.6 ps, -0.0 ps). The worst
+                                                                path runs from ``u_polar.u_llr_mem_2`` through an
+                                                                INVx1 with 200 ps of slew into ``u_polar.stage8``.
 ==========  ==================================================  ==================================================
+
+Attempt 6 shows that a new detailed routing moves setup by tens of picoseconds either way on this block,
+more than the repair gains, so an ECO has to keep the wires of the nets it does not change.
 
 Commit f201784 put attempt 4 into the chain, and the release run on it (run route-06) stopped in that
 stage: on the new synthesis its routing stood at 54 violations after eight passes, at 9 minutes and 45 GB

@@ -20,5 +20,6 @@ place-07,40fb3c4,global place + resize,-0.051,-3.158,-0.010,0,,18413,100158,CI o
 route-05,60cac5d,clock tree + routing + final,-0.050,-1.689,-0.017,0,0,19135,,
 signoff-02,60cac5d,whole signoff run,-0.055,-3.689,-0.006,,0,19135,,route-05 after the memory-buffer net rename: routing and DRC clean; open rtl (1657 registers unmatched) slack clocks (IQ clock slew) electrical (127 slew pins); IR 1.99%
 synth-02,f714f4b,synthesis + rtl check,,,,,,17216,95617,arrays mapped to registers as sign-off reads them and don't-care bits kept: sign-off rtl on the synthesized netlist passes (1657 RTL registers without partner on signoff-02; 23 with the arrays mapped alone)
-eco-01,f201784,ECO on route-05 copies,0.0007,,,,,,,five attempts on copies of the route-05 routed database: extraction in the ECO session made routing read 1.7 million violations; in its own session 30 shorts remain after repair (setup -50.1 to +0.7 ps on the SPEF; 445 hold buffers); rerouting neighbour nets not converged and not in the flow
+eco-01,f201784,ECO on route-05 copies,0.0007,,,,,,,six attempts (the sixth on route-06: every net rerouted, clean, setup -74.9 ps after); five on copies of the route-05 routed database: extraction in the ECO session made routing read 1.7 million violations; in its own session 30 shorts remain after repair (setup -50.1 to +0.7 ps on the SPEF; 445 hold buffers); rerouting neighbour nets not converged and not in the flow
 route-06,f201784,synthesis to detailed routing + ECO (stopped),-0.0426,,-0.0000,0,0,19310,100780,release attempt: make signoff on a clean clone stopped in the ECO stage (54 routing violations after eight passes at 45 GB); detailed routing clean (850397 um); placement report global route 33 overflows; clock skew 178.6 ps and insertion 342.3 ps slow by the project script; ECO repair to -6.1 ps on the SPEF
+clock-01,84034de,clock tree + global routing (scratch; route-06 placement),-0.0008,,0.0095,,,,,clone legalization before the tree (the open clone CLK of route-06 reproduced and gone); clock-gate leaves within 20 um and square-law memory tap charge: clk_core skew at global routing 143.5 -> 118.1 ps slow; setup -20.6 -> -0.8 ps; balance on the global routes tried and left out (EST-0104)

@@ -457,14 +457,18 @@ regions.
 Every clock gate is sized to ICGx4 SLVT before the tree, since synthesis maps them to ICGx1 and the resizer
 does not touch them. Each gate is then cloned for every cluster of at most 24 of its registers within 30 um,
 so that a gate of a few hundred registers needs no tree of its own below it, and its clock arrives close to
-its registers' clock, which eases the enable paths. The tree builder works on the clock ports' nets only, and
-each clone drives its cluster directly.
+its registers' clock, which eases the enable paths. The clones are legalized before the tree is built, since
+the tree builder keeps one sink for each pin location and two clones at one point left one of them without a
+clock (``runs/clock-01.rst``). The tree builder works on the clock ports' nets only, and each clone drives
+its cluster directly. It counts the clones' clock pins as macro sinks, which it clusters four to a leaf
+within 20 um; at its default of 84 um, leaf wires to clock gates took up to 89 ps once routed.
 
 The tree builder would put the memories on a macro tree of their own, clocked well ahead of the registers,
 so their clock pins are detached before the tree is built. Each memory then gets a buffer at its pin edge
 that taps the tree net, within 60 um, whose arrival brings the memory nearest the earliest register leaf,
-with the input wire charged at 0.8 ps a micron. Leaves that come out more than 50 ps before the latest are
-delayed with buffers between the leaf buffer and its registers.
+with the input wire charged by the square of its length (80 ps at 100 um, as measured once routed). Leaves
+that come out more than 50 ps before the latest are delayed with buffers between the leaf buffer and its
+registers.
 
 The product manufacturability rules are generated from the installed kit at build time by one script, and
 only tighten it:

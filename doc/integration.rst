@@ -7,12 +7,13 @@ supplies on M9. You place one instance for each uplink carrier. This guide gives
 route, supply and time the block in the chip. The ports and registers themselves are specified in the
 Prasiolite-UCI interface document.
 
-The block is not signed off yet, and release 1.0 is not built. Every figure below names the run it comes
-from. The routed database is that of run route-05 and its sign-off run signoff-02, built from the RTL with
-the standard code tables. Figures marked route-02 or signoff-01 come from the earlier database and are kept
-where route-05 has none. The current synthesis (run synth-02) changes the netlist's register names and 138
-flops; run route-06 took it through detailed routing only, so no view of it exists yet, and the figures
-here will change with the first final database of it.
+The block is not signed off. Release 1.0 (tag ``v1.0``, commit ce47577) is its first complete delivery: one
+``make signoff`` on a clean checkout of that commit built the final routed database and every view below and
+read each view back (run release-1.0). Its sign-off run ended with SIGNOFF FAIL: setup misses by 45.9 ps at
+the slow corner, the clock port skew, the IQ clock slew and the data slew at 80 pins are open, and two checks
+failed only on stale entries of the open-item list. Every figure below names the run it comes from; figures
+marked route-02, route-05, signoff-01 or signoff-02 come from earlier databases and are kept where
+release-1.0 has none of its own.
 
 Views
 -----
@@ -159,9 +160,10 @@ other in functional mode. There are no generated clocks. In scan shift the teste
 
 Hold uncertainty is 8 ps on every clock. The core clock tree is rooted under the ``clk_core`` pin and
 balances registers and memories together. The block's limits are 350 ps of insertion delay and 80 ps of
-skew at every corner. On the routed database of run route-05 the project's clock check measured 284.6 ps
-of insertion and 106.6 ps of skew at SS, and a latest arrival of 201.7 ps with 82.3 ps of skew at FF, so
-the insertion delay is met and the skew is missed. The check counts from the port with an ideal edge; with
+skew at every corner. On the final database of release 1.0 the project's clock check measured 305.6 ps
+of insertion and 153.7 ps of skew at SS, and 221.6 ps with 117.8 ps of skew at FF, so the insertion delay
+is met and the skew is missed: the memories arrive from 152.0 to 219.4 ps and the registers from 184.8 to
+305.6 ps at SS. The check counts from the port with an ideal edge; with
 the constraints' driving cell on the port the arrivals are about 30 ps later. The IQ and APB trees are local to their regions. The Liberty models count
 the insertion delay into their arcs, with the source latency left to you.
 
@@ -236,7 +238,7 @@ latch.
      - ``clk_iq`` (lockup latch ``scan_lockup_core_iq``)
      - south
 
-On run route-05 the chains hold 11,996 flops, 749 or 750 to a chain. The chain lengths and the split between
+On release 1.0 the chains hold 12,132 flops, 758 or 759 to a chain. The chain lengths and the split between
 domains come from the placement. In ``func`` each scan port is
 timed against the clock of its end register with 20% of that clock's period (250 ps on ``clk_core``,
 406.9 ps on ``clk_iq``, 2,000 ps on ``clk_apb``), and ``scan_en`` and ``scan_mode`` with 250 ps against
@@ -291,16 +293,16 @@ and your path from the pin to its capturing register must fit in the outside bud
 at least 0. Every input port feeds a flop and every output port is driven by a flop, so no path runs through
 the block from one port to another.
 
-On run route-05 the block itself misses setup by 50.1 ps at SS on internal paths of the polar decoder,
-and hold by 17.4 ps at SS and 13.0 ps at FF at one endpoint each, by its final report. Every scan input now
-has a buffer at its pin. Allow for these until the block is signed off.
+On release 1.0 the block itself misses setup by 45.9 ps at SS in ``func`` on 209 internal endpoints of
+the polar decoder, by its sign-off run; hold is met at every corner (+2.3 ps at FF). Every scan input has a
+buffer at its pin. Allow for the setup miss until the block is signed off.
 
 Reserved tracks
 ---------------
 
 20% of the M6 and M7 tracks over the whole block are kept free for your routes, in groups of ten tracks
-out of every fifty. The block's own routes, its power and its clock trunks stay out of them. On run
-route-05 the rules report found 0 of 3,643,600 routed boxes in a group.
+out of every fifty. The block's own routes, its power and its clock trunks stay out of them. On release
+1.0 the rules report found 0 of 3,698,253 routed boxes in a group.
 
 .. list-table::
    :header-rows: 1
@@ -338,9 +340,9 @@ your grid to every M9 strap, along its length, from M9 or above. The GDS carries
 net labels, and ``prasiolite_uci_pg.v`` gives the supply connection of every cell.
 
 The static drop limit is 3% per rail, with 2 mW added to the Liberty power of each memory. The limit is
-shared with the levels above, so your grid's drop to the M9 pins adds to the block's. On run signoff-01 the
-block dropped 1.52% (10.6 mV) on VDD at 128.9 mW of workload power at TT, with each net fed at all of its
-M9 pins.
+shared with the levels above, so your grid's drop to the M9 pins adds to the block's. On release 1.0 the
+block dropped 1.99% (14.0 mV) on VDD and 1.77% on VSS at 122.5 mW of workload power at TT, with each net fed
+at all of its M9 pins and each memory at its Liberty power plus 2 mW.
 
 Memories
 --------
@@ -383,8 +385,8 @@ Some figures rest on models that are not final:
 - The kit's memory Liberty is typical only (25 C, 0.7 V) and is used unchanged at SS and FF. Every path to
   or from a memory carries a 10% cell derate each way in the constraints, and every timing figure on such a
   path is an estimate. This holds for the Liberty models and for any timing that you run with the netlist.
-  When the views were written from the route-02 database, no port had a memory at its first or last
-  register, so the models' port arcs do not pass through a memory.
+  In the views of release 1.0, as in those of the route-02 database, no port has a memory at its first or
+  last register, so the models' port arcs do not pass through a memory.
 - The IR drop counts each memory at its Liberty power plus 2 mW, not at a measured figure.
 - The SPEF is one extraction with the kit's single set of rules, used at every corner.
 
@@ -434,9 +436,9 @@ tree's dummy load cells (``clkload*``), which drive no net load. The check fails
 (the memories) or if an unannotated driver has a load (the SPEF). It does not time the block: the SDC files
 are read for unmatched objects only, and the Liberty models are not compared with flat timing of the netlist.
 
-On the views of the route-05 database the three SPEF parts fail: 5,495 drivers with a load are
+On the views of the route-05 database the three SPEF parts failed: 5,495 drivers with a load were
 unannotated, because the 1,024 memory output buffers and their output nets had the same names, which a
-Verilog netlist cannot hold. Placement now names those nets apart; the route-05 views were not written
-again.
+Verilog netlist cannot hold. Placement now names those nets apart. On the views of release 1.0 every part
+passes, the three SPEF parts included.
 
 The bad inputs that the check was seen to fail on, and how to run them, are in ``tests/cases/views/``.

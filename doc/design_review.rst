@@ -50,7 +50,9 @@ has not passed yet is listed as open in the README.
        ``sdc``, ``constrained`` and ``exceptions`` checks pass in both modes, and none of the worst hold
        paths that it reports runs through either lockup latch. Hold misses elsewhere, by 3.9 ps from the ``scan_in[15]`` port at
        the slow corner and by up to 5.5 ps at 21 endpoints at the fast corner (worst ``iq_in_valid`` into
-       an IQ clock gate clone), which stand in ``signoff/pending`` (``slack``).
+       an IQ clock gate clone), which stand in ``signoff/pending`` (``slack``). On the final database of
+       release 1.0 (run release-1.0) the same three checks pass in both modes and hold is met at every
+       corner (+2.3 ps at FF).
    * - DR-4
      - serious
      - A reset of one domain loses traffic that was accepted. A descriptor written while the core is in
@@ -137,7 +139,8 @@ has not passed yet is listed as open in the README.
        M6 or M7 group (runs route-02 and signoff-01). The M5-to-M8 stacks now keep to six rows and columns
        for the deck's largest M6 and M7 width; the floorplan check reads 2.32% on VDD and 2.08% on VSS with
        2 mW a memory (run place-07), and on run route-05 the rules report finds none of 3,643,600 routed
-       boxes in a reserved group.
+       boxes in a reserved group. On release 1.0 sign-off's ``ir`` check passes at 1.99% on VDD and 1.77% on
+       VSS, and the rules report finds none of 3,698,253 routed boxes in a reserved group (run release-1.0).
    * - DR-13
      - serious
      - The rate-matching frozen set was given as the punctured or shortened positions only. With puncturing,

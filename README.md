@@ -29,8 +29,8 @@ fails it.
 
 Every figure below comes from run release-1.0 unless its source says otherwise. Later commits change the
 clock tree stage (commit 84034de, judged at global routing in run clock-01, not yet routed), the placement
-report's place in CI, and documents; on HEAD `make signoff` therefore rebuilds from the placement report and
-the tree stage on, and no routed database of HEAD exists yet.
+report's place in CI (which changes the placement stage's input hash), and documents; on HEAD `make
+signoff` therefore rebuilds from placement on, and no routed database of HEAD exists yet.
 
 | target | requirement | measured | source |
 |---|---|---|---|

@@ -498,7 +498,8 @@ hold are repaired. Only the new and resized cells are legalized, and only the ne
 routed again, over the wires of all the others. Extraction for the stage runs in a session of its own, since
 it reorders the wires of every net, which detailed routing then reads as violations (``runs/eco-01.rst``).
 The stage is not yet in the chain to the final database: its routing leaves shorts between the new cells'
-nets and wires that it may not move (run route-06).
+nets and wires that it may not move (run route-06), and routing every net again from its guides, which ends
+clean, loses more setup than the repair gains (-74.9 ps after it, ``runs/eco-01.rst`` attempt 6).
 
 Sizes and margins
 -----------------

@@ -85,8 +85,9 @@ nets that drive no register clock pin (this one drives only clock gates) to the 
 M7 here, and the south edge's M6 carries the IQ band. The maximum latency at the slow corner is above the
 350 ps target at global routing.
 
-This was judged at global routing only. No detailed routing of the new tree has run, and the release run
-does not contain it.
+This was judged at global routing only. A detailed routing of the scratch run's global-route database
+(14 threads) was started and stood at 84 violations after about an hour when this record was written, so
+no routed figure of the new tree exists yet, and the release run does not contain it.
 
 Attempt not in the flow: balance again on the global routes
 -----------------------------------------------------------

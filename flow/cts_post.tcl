@@ -169,7 +169,10 @@ set_wire_rc -clock -layer M5
 source $::env(PROJECT_DIR)/scripts/product_rules.tcl
 estimate_parasitics -placement
 
-# Balance the leaves of each tree
+# Split the long wires to far register sinks, then balance the leaves of each tree
+source $::env(PROJECT_DIR)/flow/clock_repeat.tcl
+repeat_clock_wires 50.0 BUFx12_ASAP7_75t_SL
+estimate_parasitics -placement
 source $::env(PROJECT_DIR)/flow/cts_balance.tcl
 estimate_parasitics -placement
 

@@ -7,3 +7,11 @@ source $::env(PROJECT_DIR)/scripts/product_rules.tcl
 # derate leaves 245 and the router gives up with overflow on M6 and M7 (run route-05).
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.10
+
+# Repair slew with a margin on the global routes
+# Repair stops at the Liberty limit of 320 ps, and routed wires read up to a third more: a select
+# net of 38 loads read 300 ps at global routing and 400 ps on the final database, which also cost
+# the worst setup path 150 ps in the gate it drives (run release-1.0). A margin of 30% repairs to
+# 224 ps; at 20% the repair on the global routes took 172 buffers on 86 nets, against 101 on 50
+# without a margin (run clock-01). The hook runs inside the stage's procedure, ahead of the repair.
+set ::env(SLEW_MARGIN) 30

@@ -15,3 +15,9 @@ set_global_routing_layer_adjustment M7 0.10
 # 224 ps; at 20% the repair on the global routes took 172 buffers on 86 nets, against 101 on 50
 # without a margin (run clock-01). The hook runs inside the stage's procedure, ahead of the repair.
 set ::env(SLEW_MARGIN) 30
+
+# Repair setup to a margin of 25 ps on the global routes
+# The final database read 25 ps less setup slack than the global routes: -20.6 ps against -45.9 ps
+# at the slow corner (run release-1.0). On the clock-01 tree the margin took the slack at global
+# routing from -0.8 ps to +12.7 ps, with 25 endpoints left under the margin (run clock-01).
+set ::env(SETUP_SLACK_MARGIN) 25

@@ -24,3 +24,4 @@ eco-01,f201784,ECO on route-05 copies,0.0007,,,,,,,six attempts (the sixth on ro
 route-06,f201784,synthesis to detailed routing + ECO (stopped),-0.0426,,-0.0000,0,0,19310,100780,release attempt: make signoff on a clean clone stopped in the ECO stage (54 routing violations after eight passes at 45 GB); detailed routing clean (850397 um); placement report global route 33 overflows; clock skew 178.6 ps and insertion 342.3 ps slow by the project script; ECO repair to -6.1 ps on the SPEF
 clock-01,84034de,clock tree + global routing (scratch; route-06 placement),-0.0008,,0.0095,,,,,clone legalization before the tree (the open clone CLK of route-06 reproduced and gone); clock-gate leaves within 20 um and square-law memory tap charge: clk_core skew at global routing 143.5 -> 118.1 ps slow; setup -20.6 -> -0.8 ps; balance on the global routes tried and left out (EST-0104)
 release-1.0,ce47577,make signoff on a clean clone (synthesis to sign-off),-0.0459,-2.621,0.0023,0,0,,99962,SIGNOFF FAIL: equiv and rtl fail only on stale pending rows (both pass otherwise); open slack (setup -45.9 ps SS 209 endpoints; hold met), clocks (port skew, IQ clock slew 114 ps TT), electrical (80 slew pins SS); clock skew 153.7 ps SS by the project script; rules: 45 trunk nets off M6/M7; views read back; 4 h 12 min
+closure-02,544dea4,clock tree + global routing (scratch c3 on clock-01's tree) + clock-only detailed routing probes,0.0127,0.0,0.0087,,,,,setup margin 25 ps and slew margin 20% at global routing: setup -0.8 -> +12.7 ps slow (hold +8.7 ps fast); clock repeaters on far sinks (IQ clock pins 81-87 -> 28-36 ps est.); trunk guides lifted to M6/M7: clock-only routing 1471.6 -> 257.8 um off M6/M7 (not in the flow)

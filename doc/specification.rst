@@ -468,7 +468,9 @@ so their clock pins are detached before the tree is built. Each memory then gets
 that taps the tree net, within 60 um, whose arrival brings the memory nearest the earliest register leaf,
 with the input wire charged by the square of its length (80 ps at 100 um, as measured once routed). Leaves
 that come out more than 50 ps before the latest are delayed with buffers between the leaf buffer and its
-registers.
+registers. Before that balancing, every clock net whose register or clock-gate sinks lie more than 50 um from
+its driver gets one buffer halfway to them, since the small IQ tree left its output valid register 105 um out
+with 114 ps of clock slew against 60 ps (``runs/closure-02.rst``).
 
 The product manufacturability rules are generated from the installed kit at build time by one script, and
 only tighten it:
@@ -491,7 +493,9 @@ comparison with the RTL finds a partner for all of them (``runs/synth-02.rst``).
 always written with a constant keeps its flop for that reason.
 
 Setup and hold are repaired after the clock tree and on the global routes, there on the worst 5% of the
-failing endpoints with a hold margin of 10 ps. An ECO stage (``make eco``) repairs once more on the routed
+failing endpoints with a hold margin of 10 ps. On the global routes, setup is repaired to a margin of 25 ps
+and slew to 30% below the 320 ps limit, the gaps that release 1.0 measured between its global routes and its
+final database (``runs/closure-02.rst``). An ECO stage (``make eco``) repairs once more on the routed
 database with its extracted parasitics, read into every corner: clock pins with more than 60 ps of slew at
 the slow corner get a buffer at the centre of their group, data slew is held below 300 ps, and setup and
 hold are repaired. Only the new and resized cells are legalized, and only the nets whose pins changed are

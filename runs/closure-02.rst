@@ -116,3 +116,25 @@ stacks between the pins and the trunk.
 
 The lift is not in the flow: a detailed routing of the whole design with lifted guides has not run, and
 the release run could not wait for one. The item stays open in the rules report.
+
+What the release run's global routes did to the clock leaves
+------------------------------------------------------------
+
+In the release run (``runs/release-1.1.rst``) the tree stage reported a clk_core skew of 81.6 ps at SS, and
+the global-route stage 172.2 ps, with the latest pin at 412.2 ps; scratch run c3, on the same tree but with
+a slew margin of 20%, had read 124.9 ps there. A scratch session on the release run's global-route database
+(global-route parasitics, derates as the constraints set them) listed every clk_core register clock pin:
+
+- the latest, ``u_polar.write_result[4][25]/CLK`` at 432.9 ps, hangs on the leaf net
+  ``clkdelay_net_74419877`` (a balancing buffer behind clock-gate clone
+  ``u_polar.u_gate_result.u_icg_clone5``, 10 registers). Its pins span 28 x 8 um, yet its guides run
+  316.9 um, 134 of their 178 boxes on M2 and M3, and the pin sees 111.8 ps of wire delay and 335.6 ps of
+  slew;
+- the next ones (``u_polar.stage8``, 404 to 406 ps) sit behind clone ``_173440__clone6``, whose clock
+  input net from ``clkbuf_leaf_110_clk_core`` spans 25 um and has 209.2 um of guides (29.5 ps of wire delay).
+
+Leaf clock nets are routed on the signal layers, among the polar core's data nets, and the global router
+detours them there. The margins add buffers in the same region (246 on 144 nets for slew alone), which is
+the likeliest reason why this run's detours came out longer than c3's; it was not separated by a run. The
+stage repaired hold against these arrivals, and the final database misses hold at FF on 5 endpoints whose
+capture clocks come up to 84 ps after their launch clocks (``runs/release-1.1.rst``).

@@ -52,7 +52,10 @@ has not passed yet is listed as open in the README.
        the slow corner and by up to 5.5 ps at 21 endpoints at the fast corner (worst ``iq_in_valid`` into
        an IQ clock gate clone), which stand in ``signoff/pending`` (``slack``). On the final database of
        release 1.0 (run release-1.0) the same three checks pass in both modes and hold is met at every
-       corner (+2.3 ps at FF).
+       corner (+2.3 ps at FF). On release 1.1 (run release-1.1) the three checks pass again; hold misses
+       by up to 2.9 ps at FF on 5 endpoints inside the polar decoder (from ``u_polar.psum_store``,
+       ``select_source[48]``, ``sb_low[34]``, ``sb_low[11]`` and a rate-recovery buffer register), none of
+       them at a scan domain change, behind late clock leaves (``signoff/pending``, ``slack``).
    * - DR-4
      - serious
      - A reset of one domain loses traffic that was accepted. A descriptor written while the core is in
@@ -140,7 +143,9 @@ has not passed yet is listed as open in the README.
        for the deck's largest M6 and M7 width; the floorplan check reads 2.32% on VDD and 2.08% on VSS with
        2 mW a memory (run place-07), and on run route-05 the rules report finds none of 3,643,600 routed
        boxes in a reserved group. On release 1.0 sign-off's ``ir`` check passes at 1.99% on VDD and 1.77% on
-       VSS, and the rules report finds none of 3,698,253 routed boxes in a reserved group (run release-1.0).
+       VSS, and the rules report finds none of 3,698,253 routed boxes in a reserved group (run release-1.0). On release 1.1
+       the ``ir`` check passes at the same figures and the rules report again finds no routed box in a
+       reserved group (run release-1.1).
    * - DR-13
      - serious
      - The rate-matching frozen set was given as the punctured or shortened positions only. With puncturing,

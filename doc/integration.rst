@@ -7,13 +7,15 @@ supplies on M9. You place one instance for each uplink carrier. This guide gives
 route, supply and time the block in the chip. The ports and registers themselves are specified in the
 Prasiolite-UCI interface document.
 
-The block is not signed off. Release 1.0 (tag ``v1.0``, commit ce47577) is its first complete delivery: one
-``make signoff`` on a clean checkout of that commit built the final routed database and every view below and
-read each view back (run release-1.0). Its sign-off run ended with SIGNOFF FAIL: setup misses by 45.9 ps at
-the slow corner, the clock port skew, the IQ clock slew and the data slew at 80 pins are open, and two checks
-failed only on stale entries of the open-item list. Every figure below names the run it comes from; figures
+The block is not signed off. Release 1.1 (tag ``v1.1``, commit 544dea4) is its second complete delivery:
+one ``make signoff`` on a clean checkout of that commit built the final routed database and every view below
+and read each view back (run release-1.1). Its sign-off run ended with SIGNOFF FAIL: setup misses by 23.0 ps
+at the slow corner on 51 endpoints, hold by 2.9 ps at the fast corner on 5 endpoints, the clk_core port skew
+and the clock slew of one clock leaf are open, and one check failed only on a stale entry of the open-item
+list. Release 1.0 (tag ``v1.0``, commit ce47577, run release-1.0) misses setup by 45.9 ps and meets hold;
+the README compares the two. Every figure below names the run it comes from; figures
 marked route-02, route-05, signoff-01 or signoff-02 come from earlier databases and are kept where
-release-1.0 has none of its own.
+release-1.1 has none of its own.
 
 Views
 -----
@@ -160,10 +162,10 @@ other in functional mode. There are no generated clocks. In scan shift the teste
 
 Hold uncertainty is 8 ps on every clock. The core clock tree is rooted under the ``clk_core`` pin and
 balances registers and memories together. The block's limits are 350 ps of insertion delay and 80 ps of
-skew at every corner. On the final database of release 1.0 the project's clock check measured 305.6 ps
-of insertion and 153.7 ps of skew at SS, and 221.6 ps with 117.8 ps of skew at FF, so the insertion delay
-is met and the skew is missed: the memories arrive from 152.0 to 219.4 ps and the registers from 184.8 to
-305.6 ps at SS. The check counts from the port with an ideal edge; with
+skew at every corner. On the final database of release 1.1 the project's clock check measured 355.8 ps
+of insertion and 169.7 ps of skew at SS, and 263.1 ps with 138.5 ps of skew at FF, so both are missed at SS:
+the memories arrive from 186.1 to 231.2 ps and the registers from 205.1 to 355.8 ps at SS, the latest
+behind one clock leaf that the global router detoured (release 1.0: 305.6 ps and 153.7 ps). The check counts from the port with an ideal edge; with
 the constraints' driving cell on the port the arrivals are about 30 ps later. The IQ and APB trees are local to their regions. The Liberty models count
 the insertion delay into their arcs, with the source latency left to you.
 
@@ -238,7 +240,7 @@ latch.
      - ``clk_iq`` (lockup latch ``scan_lockup_core_iq``)
      - south
 
-On release 1.0 the chains hold 12,132 flops, 758 or 759 to a chain. The chain lengths and the split between
+On releases 1.0 and 1.1 the chains hold 12,132 flops, 758 or 759 to a chain. The chain lengths and the split between
 domains come from the placement. In ``func`` each scan port is
 timed against the clock of its end register with 20% of that clock's period (250 ps on ``clk_core``,
 406.9 ps on ``clk_iq``, 2,000 ps on ``clk_apb``), and ``scan_en`` and ``scan_mode`` with 250 ps against
@@ -293,9 +295,10 @@ and your path from the pin to its capturing register must fit in the outside bud
 at least 0. Every input port feeds a flop and every output port is driven by a flop, so no path runs through
 the block from one port to another.
 
-On release 1.0 the block itself misses setup by 45.9 ps at SS in ``func`` on 209 internal endpoints of
-the polar decoder, by its sign-off run; hold is met at every corner (+2.3 ps at FF). Every scan input has a
-buffer at its pin. Allow for the setup miss until the block is signed off.
+On release 1.1 the block itself misses setup by 23.0 ps at SS in ``func`` on 51 internal endpoints of the
+polar decoder, and hold by 2.9 ps at FF on 5 internal endpoints into the polar decoder's partial-sum memory
+and registers, by its sign-off run (+4.0 ps at SS, +6.6 ps at TT). Every scan input has a buffer at its pin.
+Allow for both misses until the block is signed off.
 
 Reserved tracks
 ---------------
@@ -340,8 +343,8 @@ your grid to every M9 strap, along its length, from M9 or above. The GDS carries
 net labels, and ``prasiolite_uci_pg.v`` gives the supply connection of every cell.
 
 The static drop limit is 3% per rail, with 2 mW added to the Liberty power of each memory. The limit is
-shared with the levels above, so your grid's drop to the M9 pins adds to the block's. On release 1.0 the
-block dropped 1.99% (14.0 mV) on VDD and 1.77% on VSS at 122.5 mW of workload power at TT, with each net fed
+shared with the levels above, so your grid's drop to the M9 pins adds to the block's. On release 1.1 the
+block dropped 1.99% (14.0 mV) on VDD and 1.77% on VSS at 123.3 mW of workload power at TT, with each net fed
 at all of its M9 pins and each memory at its Liberty power plus 2 mW.
 
 Memories
@@ -438,7 +441,7 @@ are read for unmatched objects only, and the Liberty models are not compared wit
 
 On the views of the route-05 database the three SPEF parts failed: 5,495 drivers with a load were
 unannotated, because the 1,024 memory output buffers and their output nets had the same names, which a
-Verilog netlist cannot hold. Placement now names those nets apart. On the views of release 1.0 every part
+Verilog netlist cannot hold. Placement now names those nets apart. On the views of releases 1.0 and 1.1 every part
 passes, the three SPEF parts included.
 
 The bad inputs that the check was seen to fail on, and how to run them, are in ``tests/cases/views/``.

@@ -25,3 +25,4 @@ route-06,f201784,synthesis to detailed routing + ECO (stopped),-0.0426,,-0.0000,
 clock-01,84034de,clock tree + global routing (scratch; route-06 placement),-0.0008,,0.0095,,,,,clone legalization before the tree (the open clone CLK of route-06 reproduced and gone); clock-gate leaves within 20 um and square-law memory tap charge: clk_core skew at global routing 143.5 -> 118.1 ps slow; setup -20.6 -> -0.8 ps; balance on the global routes tried and left out (EST-0104)
 release-1.0,ce47577,make signoff on a clean clone (synthesis to sign-off),-0.0459,-2.621,0.0023,0,0,,99962,SIGNOFF FAIL: equiv and rtl fail only on stale pending rows (both pass otherwise); open slack (setup -45.9 ps SS 209 endpoints; hold met), clocks (port skew, IQ clock slew 114 ps TT), electrical (80 slew pins SS); clock skew 153.7 ps SS by the project script; rules: 45 trunk nets off M6/M7; views read back; 4 h 12 min
 closure-02,544dea4,clock tree + global routing (scratch c3 on clock-01's tree) + clock-only detailed routing probes,0.0127,0.0,0.0087,,,,,setup margin 25 ps and slew margin 20% at global routing: setup -0.8 -> +12.7 ps slow (hold +8.7 ps fast); clock repeaters on far sinks (IQ clock pins 81-87 -> 28-36 ps est.); trunk guides lifted to M6/M7: clock-only routing 1471.6 -> 257.8 um off M6/M7 (not in the flow)
+release-1.1,544dea4,make signoff on a clean clone (synthesis to sign-off),-0.0230,-0.310,-0.0029,0,0,,101122,SIGNOFF FAIL: electrical fails only on its stale pending row (every slew item passes); open slack (setup -23.0 ps SS 51 endpoints; hold -2.9 ps FF 5 endpoints) and clocks (clk_core port skew 111.1 ps; clock slew 274.6 ps at one detoured leaf); clock skew 169.7 ps SS and insertion 355.8 ps by the project script; rules: 75 of 969 trunk nets off M6/M7 (67 nets 268.5 um with lifted guides, scratch); views read back; 4 h 11 min

@@ -134,7 +134,14 @@ a slew margin of 20%, had read 124.9 ps there. A scratch session on the release 
   input net from ``clkbuf_leaf_110_clk_core`` spans 25 um and has 209.2 um of guides (29.5 ps of wire delay).
 
 Leaf clock nets are routed on the signal layers, among the polar core's data nets, and the global router
-detours them there. The margins add buffers in the same region (246 on 144 nets for slew alone), which is
-the likeliest reason why this run's detours came out longer than c3's; it was not separated by a run. The
+detours them there. The slew margin is not the reason why this run's detours came out longer than c3's:
+scratch run g_noslew took the release run's own tree database through global routing with the setup margin
+alone (slew margin 0, 8 threads; 99 slew buffers on 52 nets, setup and hold repair 1,273 s), and its stage
+report reads the same clk_core latency and skew as the release run's (up to 412.2 ps, skew 172.2 ps at SS,
+146.2 ps at FF), with setup +6.5 ps at SS against the release's +21.8 ps and the same hold (+16.9 ps SS,
++9.4 ps FF). The clock nets come out the same, and the slew margin gained 15 ps of setup. What differs
+from c3 is the tree: c3's came from clock-01's tree stage, which had no clock repeaters. Both trees carry 900
+balancing buffers (release 1.0's tree 195), but their clk_core leaves landed on different routes; why two
+repeaters on the IQ tree change the core tree's routes this much is not traced. The
 stage repaired hold against these arrivals, and the final database misses hold at FF on 5 endpoints whose
 capture clocks come up to 84 ps after their launch clocks (``runs/release-1.1.rst``).

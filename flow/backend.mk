@@ -12,7 +12,7 @@ ORFS_BACKEND = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # Each stage hashes the settings of its own and the earlier stages only.
 CTS_INPUTS = $(FLOW_STAMPS)/place flow/config.mk <(sed '/^\# Routing/,$$d' flow/config_backend.mk) \
-  flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl flow/clock_leaves.tcl flow/clock_repeat.tcl scripts/product_rules.tcl constraints/*.sdc \
+  flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl flow/clock_leaves.tcl flow/clock_sides.tcl flow/clock_repeat.tcl scripts/product_rules.tcl constraints/*.sdc \
   scripts/check_clock_pins.tcl
 GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts <(sed '/^\# Final report/,$$d' flow/config_backend.mk) \
   flow/route_pre_global.tcl

@@ -155,6 +155,14 @@ dict for {key iterms} $memory_pins {
 }
 global_connect
 
+# Move the sinks that a memory cuts off from their leaf driver to a leaf on their side
+# The reach is that of the clock repeaters below: on release-1.1's bare tree, 64 of 67 such sinks
+# found a leaf within 40 um and the last three within 48 um. The edits come before the parasitics
+# are first estimated, since the estimator stops on nets that the database changed under it
+# (EST-0104).
+source $::env(PROJECT_DIR)/flow/clock_sides.tcl
+move_clock_sinks_to_side 50.0
+
 # Read the constraints again against the built tree
 # Port budgets count from the mean arrival at the registers, which exists only now. The hook
 # runs inside a procedure, and the constraints keep tables of their own at global level.

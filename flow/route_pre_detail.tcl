@@ -66,3 +66,69 @@ foreach net $trunks {
   }
 }
 puts "Detailed routing: trunk guides by layer: $guide_layers"
+
+# Lift the trunk guides to M6 and M7
+# The global router leaves trunk segments on M4 and M5 although M6-M7 is the layer range of these
+# nets: release-1.1 routed 75 of 969 trunk nets with 1,271.1 um off M6 and M7. Each trunk guide
+# on M2 to M5 that is longer than a gcell or touches none of the net's pins moves to M6 where it
+# runs across and to M7 where it runs up and down, and each of its ends gets a stack of guides from
+# its own layer to M7, so that the net stays connected. Pin access guides stay. A detailed routing
+# of release-1.1's global routes with these guides ended with 0 violations and 67 nets, 268.5 um
+# off M6 and M7, in short jogs (run closure-03).
+set lift_tech [ord::get_db_tech]
+set lift_pin_gcell 600
+set lift_count 0
+foreach net $trunks {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getBBox]
+  }
+  set drop {}
+  set add {}
+  foreach guide [$net getGuides] {
+    set layer [$guide getLayer]
+    if { [$layer getName] ni {M2 M3 M4 M5} } {
+      continue
+    }
+    set box [$guide getBox]
+    set at_pin 0
+    foreach pin $pins {
+      if { [$pin xMax] >= [$box xMin] && [$pin xMin] <= [$box xMax]
+           && [$pin yMax] >= [$box yMin] && [$pin yMin] <= [$box yMax] } {
+        set at_pin 1
+        break
+      }
+    }
+    if { $at_pin && max([$box dx], [$box dy]) <= $lift_pin_gcell } {
+      continue
+    }
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    set side [expr { min($x1 - $x0, $y1 - $y0) }]
+    if { $x1 - $x0 > $y1 - $y0 } {
+      lappend add [list [$lift_tech findLayer M6] $x0 $y0 $x1 $y1]
+    } elseif { $y1 - $y0 > $x1 - $x0 } {
+      lappend add [list [$lift_tech findLayer M7] $x0 $y0 $x1 $y1]
+    }
+    for { set level [$layer getRoutingLevel] } { $level <= 7 } { incr level } {
+      set stack_layer [$lift_tech findRoutingLayer $level]
+      lappend add [list $stack_layer $x0 $y0 [expr { $x0 + $side }] [expr { $y0 + $side }]]
+      lappend add [list $stack_layer [expr { $x1 - $side }] [expr { $y1 - $side }] $x1 $y1]
+    }
+    lappend drop $guide
+  }
+  foreach guide $drop {
+    odb::dbGuide_destroy $guide
+    incr lift_count
+  }
+  foreach entry $add {
+    lassign $entry layer x0 y0 x1 y1
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  }
+}
+puts "Detailed routing: $lift_count trunk guides lifted to M6 and M7"

@@ -21,3 +21,8 @@ set ::env(SLEW_MARGIN) 30
 # at the slow corner (run release-1.0). On the clock-01 tree the margin took the slack at global
 # routing from -0.8 ps to +12.7 ps, with 25 endpoints left under the margin (run clock-01).
 set ::env(SETUP_SLACK_MARGIN) 25
+
+# Repair hold to a margin of 20 ps on the global routes
+# Hold at the fast corner read +9.4 ps on the global routes of release 1.1 with the flow's margin of
+# 10 ps, and -2.9 ps on its final database (5 endpoints, the worst a memory write enable).
+set ::env(HOLD_SLACK_MARGIN) 20

@@ -1,0 +1,230 @@
+# Clock leaves across memories: move each sink to a leaf on its own side of the memory
+# Sourced by the clock tree completion (cts_post.tcl) before the clock repeaters and the leaf
+# balancing.
+#
+# The tree builder and the clock-gate clusters group sinks within 30 um without regard to the
+# memories between them. A leaf whose driver sits on one side of a memory and some of whose
+# registers sit on the other must cross it, and the memories block M1 to M4 while the IQ band fills
+# M6 over the south memories. On the release-1.1 global routes the leaf of clock-gate clone
+# u_polar.u_gate_result.u_icg_clone5 (10 registers within 28 x 8 um, one of them across
+# u_polar.u_llr_mem_4) ran 316.9 um of guides around the memory: its far register read 111.8 ps of
+# wire delay and 335.6 ps of clock slew, and set the block's clock skew, insertion delay, port skew
+# and clock slew misses. The bare tree of that run had 67 such sinks on 15 leaf nets.
+#
+# A register or clock-gate sink is cut off from its driver when a memory lies between the two
+# along one axis and covers both along the other. Such a sink moves to the nearest leaf net on its
+# side whose clock is the same: the same source, the same polarity and the same clock-gate enables
+# on the way, so that the register sees the same clock edges. A sink with no such leaf within the
+# reach stays where it is and is listed.
+
+proc side_kind { iterm } {
+  set master [[$iterm getInst] getMaster]
+  if { [$master isBlock] } {
+    return other
+  }
+  set key [$master getName]/[[$iterm getMTerm] getName]
+  if { ![info exists ::side_kinds($key)] } {
+    set kind other
+    if { [string match ICG* [$master getName]] } {
+      set kind [expr { [[$iterm getMTerm] getName] == "CLK" ? "gate" : "other" }]
+    } else {
+      set lib_cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+      set lib_pin [lindex [get_lib_pins -quiet */$key] 0]
+      if { $lib_cell != "" && [get_property $lib_cell is_buffer] } {
+        set kind buffer
+      } elseif { $lib_cell != "" && [get_property $lib_cell is_inverter] } {
+        set kind inverter
+      } elseif { $lib_pin != "" && [get_property $lib_pin is_register_clock] } {
+        set kind register
+      }
+    }
+    set ::side_kinds($key) $kind
+  }
+  return $::side_kinds($key)
+}
+
+proc side_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] == "OUTPUT" } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The clock nets below every clock source, through buffers, inverters and clock gates
+proc side_clock_nets { block } {
+  set queue {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if { $bterm != "NULL" && [$bterm getNet] != "NULL" } {
+        lappend queue [$bterm getNet]
+      }
+    }
+  }
+  set nets {}
+  set seen [dict create]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue net]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] != "INPUT" || [side_kind $iterm] ni {buffer inverter gate} } {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if { [$output getIoType] == "OUTPUT" && [$output getNet] != "NULL" } {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# The clock that a net carries: its source, its polarity and the clock-gate enables on the way
+proc side_clock_key { net } {
+  set key {}
+  set inverted 0
+  for { set depth 0 } { 1 } { incr depth } {
+    if { $depth > 100 } {
+      utl::error FLW 965 "Clock sides: no clock source found above [$net getName]."
+    }
+    set driver [side_driver $net]
+    if { $driver == "NULL" } {
+      lappend key source=[$net getName]
+      break
+    }
+    set inst [$driver getInst]
+    set input NULL
+    set kind other
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getIoType] != "INPUT" || [$iterm getNet] == "NULL"
+           || [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
+        continue
+      }
+      set pin_kind [side_kind $iterm]
+      if { $pin_kind in {buffer inverter gate} } {
+        set input $iterm
+        set kind $pin_kind
+      }
+    }
+    if { $input == "NULL" } {
+      lappend key cell=[$inst getName]
+      break
+    }
+    if { $kind == "inverter" } {
+      set inverted [expr { !$inverted }]
+    } elseif { $kind == "gate" } {
+      foreach iterm [$inst getITerms] {
+        if { [$iterm getIoType] == "INPUT" && $iterm != $input && [$iterm getNet] != "NULL"
+             && [[$iterm getMTerm] getSigType] ni {POWER GROUND} } {
+          lappend key [[$iterm getMTerm] getName]=[[$iterm getNet] getName]
+        }
+      }
+    }
+    set net [$input getNet]
+  }
+  lappend key inverted=$inverted
+  return $key
+}
+
+# The memory that cuts a straight or bent wire between two points, or ""
+proc side_blocker { macros x0 y0 x1 y1 } {
+  foreach macro $macros {
+    lassign $macro name mx0 my0 mx1 my1
+    if { $mx0 > min($x0, $x1) && $mx1 < max($x0, $x1) && $my0 < min($y0, $y1) && $my1 > max($y0, $y1) } {
+      return $name
+    }
+    if { $my0 > min($y0, $y1) && $my1 < max($y0, $y1) && $mx0 < min($x0, $x1) && $mx1 > max($x0, $x1) } {
+      return $name
+    }
+  }
+  return ""
+}
+
+proc move_clock_sinks_to_side { reach_um } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr { round($reach_um * $dbu) }]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend macros [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  # The leaf nets of each clock, by the clock that they carry
+  set nets [side_clock_nets $block]
+  set leaves [dict create]
+  set keys [dict create]
+  foreach net $nets {
+    set driver [side_driver $net]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set key [side_clock_key $net]
+    dict set keys [$net getName] $key
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] == "INPUT" && [side_kind $iterm] in {register gate} } {
+        lassign [$driver getAvgXY] ok x y
+        dict lappend leaves $key [list $net $x $y]
+        break
+      }
+    }
+  }
+  # Decide every move before the first edit
+  set moves {}
+  set kept 0
+  foreach net $nets {
+    set driver [side_driver $net]
+    if { $driver == "NULL" } {
+      continue
+    }
+    lassign [$driver getAvgXY] ok dx dy
+    set key [dict get $keys [$net getName]]
+    foreach iterm [$net getITerms] {
+      if { [$iterm getIoType] != "INPUT" || [side_kind $iterm] ni {register gate} } {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok sx sy
+      set memory [side_blocker $macros $dx $dy $sx $sy]
+      if { $memory == "" } {
+        continue
+      }
+      set best NULL
+      set best_distance 0
+      foreach leaf [dict get $leaves $key] {
+        lassign $leaf other x y
+        set distance [expr { abs($x - $sx) + abs($y - $sy) }]
+        if { $other == $net || $distance > $reach || [side_blocker $macros $x $y $sx $sy] != "" } {
+          continue
+        }
+        if { $best == "NULL" || $distance < $best_distance } {
+          set best $other
+          set best_distance $distance
+        }
+      }
+      set sink_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      if { $best == "NULL" } {
+        incr kept
+        puts "Clock sides: $sink_name stays on [$net getName] across $memory, no leaf of its clock on its side within $reach_um um"
+        continue
+      }
+      lappend moves [list $iterm $best]
+      puts [format "Clock sides: %s from %s across %s to %s, %.1f um away" $sink_name [$net getName] \
+        $memory [$best getName] [expr { double($best_distance) / $dbu }]]
+    }
+  }
+  foreach move $moves {
+    lassign $move iterm net
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "Clock sides: [llength $moves] sinks moved to a leaf on their side, $kept kept"
+  return [llength $moves]
+}

@@ -472,6 +472,20 @@ registers. Before that balancing, every clock net whose register or clock-gate s
 its driver gets one buffer halfway to them, since the small IQ tree left its output valid register 105 um out
 with 114 ps of clock slew against 60 ps (``runs/closure-02.rst``).
 
+The tree builder and the clock-gate clusters group sinks by distance alone, so a leaf can have its driver on
+one side of a memory and some of its registers on the other. Its wire must then cross the memory, which
+blocks M1 to M4 while the IQ band fills M6 over the south row, and the global router took such a leaf 316.9 um
+around ``u_polar.u_llr_mem_4`` for 10 registers within 28 x 8 um (``runs/closure-03.rst``). Right after the
+memory buffers are hung, every register or clock-gate sink that a memory separates from its driver (the
+memory lies between them along one axis and covers both along the other) moves to the nearest leaf on its
+own side that carries the same clock: the same source, the same polarity and the same clock-gate enables on
+the way. The reach is that of the repeaters, 50 um.
+
+Before detailed routing, the trunk guides that the global router leaves on M2 to M5 are lifted to M6 where
+they run across and to M7 where they run up and down, with a stack of guides at each end; pin access guides
+stay. The router keeps M6-M7 as the trunks' layer range, yet left 1,271.1 um of trunk wire below M6 on
+release 1.1.
+
 The product manufacturability rules are generated from the installed kit at build time by one script, and
 only tighten it:
 
@@ -495,7 +509,8 @@ always written with a constant keeps its flop for that reason.
 Setup and hold are repaired after the clock tree and on the global routes, there on the worst 5% of the
 failing endpoints with a hold margin of 10 ps. On the global routes, setup is repaired to a margin of 25 ps
 and slew to 30% below the 320 ps limit, the gaps that release 1.0 measured between its global routes and its
-final database (``runs/closure-02.rst``). An ECO stage (``make eco``) repairs once more on the routed
+final database (``runs/closure-02.rst``). A hold margin of 20 ps there cost more setup than it gained
+(``runs/closure-03.rst``). An ECO stage (``make eco``) repairs once more on the routed
 database with its extracted parasitics, read into every corner: clock pins with more than 60 ps of slew at
 the slow corner get a buffer at the centre of their group, data slew is held below 300 ps, and setup and
 hold are repaired. Only the new and resized cells are legalized, and only the nets whose pins changed are

@@ -22,7 +22,8 @@ set ::env(SLEW_MARGIN) 30
 # routing from -0.8 ps to +12.7 ps, with 25 endpoints left under the margin (run clock-01).
 set ::env(SETUP_SLACK_MARGIN) 25
 
-# Repair hold to a margin of 20 ps on the global routes
-# Hold at the fast corner read +9.4 ps on the global routes of release 1.1 with the flow's margin of
-# 10 ps, and -2.9 ps on its final database (5 endpoints, the worst a memory write enable).
-set ::env(HOLD_SLACK_MARGIN) 20
+# Hold keeps the flow's margin of 10 ps on the global routes
+# A margin of 20 ps found 7,824 endpoints under it (release 1.1 had 406 under 10 ps), took 54 minutes
+# and 2.9% of cell area in hold buffers, and took setup on the global routes from +25.2 ps after its
+# repair to -22.9 ps (scratch run s1 of closure-03). Release 1.1 read +9.4 ps of hold at the fast corner here and
+# -2.9 ps on its final database.

@@ -509,8 +509,10 @@ always written with a constant keeps its flop for that reason.
 Setup and hold are repaired after the clock tree and on the global routes, there on the worst 5% of the
 failing endpoints with a hold margin of 10 ps. On the global routes, setup is repaired to a margin of 25 ps
 and slew to 30% below the 320 ps limit, the gaps that release 1.0 measured between its global routes and its
-final database (``runs/closure-02.rst``). A hold margin of 20 ps there cost more setup than it gained
-(``runs/closure-03.rst``). An ECO stage (``make eco``) repairs once more on the routed
+final database (``runs/closure-02.rst``). The stage then legalizes the new cells and routes the moved nets
+again, which took 27 ps of that setup margin away, so it repairs once more on the routes as they stand and
+legalizes and routes again, which keeps the margin. A hold margin of 20 ps there cost more setup than it
+gained (``runs/closure-03.rst``). An ECO stage (``make eco``) repairs once more on the routed
 database with its extracted parasitics, read into every corner: clock pins with more than 60 ps of slew at
 the slow corner get a buffer at the centre of their group, data slew is held below 300 ps, and setup and
 hold are repaired. Only the new and resized cells are legalized, and only the nets whose pins changed are

@@ -15,7 +15,7 @@ CTS_INPUTS = $(FLOW_STAMPS)/place flow/config.mk <(sed '/^\# Routing/,$$d' flow/
   flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl flow/clock_leaves.tcl flow/clock_sides.tcl flow/clock_repeat.tcl scripts/product_rules.tcl constraints/*.sdc \
   scripts/check_clock_pins.tcl
 GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts <(sed '/^\# Final report/,$$d' flow/config_backend.mk) \
-  flow/route_pre_global.tcl
+  flow/route_pre_global.tcl flow/route_post_global.tcl
 ROUTE_INPUTS = $(FLOW_STAMPS)/global-route flow/route_pre_detail.tcl scripts/product_rules.tcl \
   <(echo detailed routing threads $(ROUTE_CORES))
 ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco_extract.tcl flow/eco.tcl flow/route_pre_global.tcl scripts/product_rules.tcl <(sed '/^\# Final report/,$$d' flow/config_backend.mk) \

@@ -42,6 +42,7 @@ export CTS_ARGS               = -sink_clustering_enable -sink_clustering_size 24
 # memory read path (run route-05).
 export TNS_END_PERCENT       = 5
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/route_pre_global.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_post_global.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(PROJECT_DIR)/flow/route_pre_detail.tcl
 export SKIP_ANTENNA_REPAIR   = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -7,15 +7,15 @@ supplies on M9. You place one instance for each uplink carrier. This guide gives
 route, supply and time the block in the chip. The ports and registers themselves are specified in the
 Prasiolite-UCI interface document.
 
-The block is not signed off. Release 1.1 (tag ``v1.1``, commit 544dea4) is its second complete delivery:
+The block is not signed off. Release 1.2 (tag ``v1.2``, commit 43053ff) is its third complete delivery:
 one ``make signoff`` on a clean checkout of that commit built the final routed database and every view below
-and read each view back (run release-1.1). Its sign-off run ended with SIGNOFF FAIL: setup misses by 23.0 ps
-at the slow corner on 51 endpoints, hold by 2.9 ps at the fast corner on 5 endpoints, the clk_core port skew
-and the clock slew of one clock leaf are open, and one check failed only on a stale entry of the open-item
-list. Release 1.0 (tag ``v1.0``, commit ce47577, run release-1.0) misses setup by 45.9 ps and meets hold;
-the README compares the two. Every figure below names the run it comes from; figures
-marked route-02, route-05, signoff-01 or signoff-02 come from earlier databases and are kept where
-release-1.1 has none of its own.
+and read each view back (run release-1.2). Its sign-off run ended with SIGNOFF FAIL: setup misses by 19.2 ps
+at the slow corner on 18 endpoints, hold by 3.4 ps at the fast corner on 2 endpoints and by 0.7 ps at the
+slow corner on one scan input, the clk_core port skew (74.0 ps) and the clock slew of 30 clock pins
+(95.5 ps) are open, and 4 data pins see more than 320 ps of slew. Releases 1.0 (tag ``v1.0``, commit
+ce47577) and 1.1 (tag ``v1.1``, commit 544dea4) stay available; the README compares the three. Every figure
+below names the run it comes from; figures marked route-02, route-05, signoff-01, signoff-02, release-1.0 or
+release-1.1 come from earlier databases and are kept where release-1.2 has none of its own.
 
 Views
 -----
@@ -162,10 +162,10 @@ other in functional mode. There are no generated clocks. In scan shift the teste
 
 Hold uncertainty is 8 ps on every clock. The core clock tree is rooted under the ``clk_core`` pin and
 balances registers and memories together. The block's limits are 350 ps of insertion delay and 80 ps of
-skew at every corner. On the final database of release 1.1 the project's clock check measured 355.8 ps
-of insertion and 169.7 ps of skew at SS, and 263.1 ps with 138.5 ps of skew at FF, so both are missed at SS:
-the memories arrive from 186.1 to 231.2 ps and the registers from 205.1 to 355.8 ps at SS, the latest
-behind one clock leaf that the global router detoured (release 1.0: 305.6 ps and 153.7 ps). The check counts from the port with an ideal edge; with
+skew at every corner. On the final database of release 1.2 the project's clock check measured 312.9 ps
+of insertion and 130.8 ps of skew at SS, and 220.9 ps with 98.8 ps of skew at FF, so the insertion delay
+is met and the skew is missed at both corners: the memories arrive from 182.2 to 221.9 ps and the registers
+from 200.6 to 312.9 ps at SS (release 1.1: 355.8 ps and 169.7 ps; release 1.0: 305.6 ps and 153.7 ps). The check counts from the port with an ideal edge; with
 the constraints' driving cell on the port the arrivals are about 30 ps later. The IQ and APB trees are local to their regions. The Liberty models count
 the insertion delay into their arcs, with the source latency left to you.
 
@@ -240,7 +240,7 @@ latch.
      - ``clk_iq`` (lockup latch ``scan_lockup_core_iq``)
      - south
 
-On releases 1.0 and 1.1 the chains hold 12,132 flops, 758 or 759 to a chain. The chain lengths and the split between
+On releases 1.0, 1.1 and 1.2 the chains hold 12,132 flops, 758 or 759 to a chain. The chain lengths and the split between
 domains come from the placement. In ``func`` each scan port is
 timed against the clock of its end register with 20% of that clock's period (250 ps on ``clk_core``,
 406.9 ps on ``clk_iq``, 2,000 ps on ``clk_apb``), and ``scan_en`` and ``scan_mode`` with 250 ps against
@@ -295,17 +295,18 @@ and your path from the pin to its capturing register must fit in the outside bud
 at least 0. Every input port feeds a flop and every output port is driven by a flop, so no path runs through
 the block from one port to another.
 
-On release 1.1 the block itself misses setup by 23.0 ps at SS in ``func`` on 51 internal endpoints of the
-polar decoder, and hold by 2.9 ps at FF on 5 internal endpoints into the polar decoder's partial-sum memory
-and registers, by its sign-off run (+4.0 ps at SS, +6.6 ps at TT). Every scan input has a buffer at its pin.
-Allow for both misses until the block is signed off.
+On release 1.2 the block itself misses setup by 19.2 ps at SS in ``func`` on 18 internal endpoints of the
+polar decoder, and hold by 3.4 ps at FF on one internal scan hop, by its sign-off run. Two more hold misses
+start at your pins: 2.9 ps at FF from ``scan_in[11]`` and 0.7 ps at SS from ``scan_in[7]``, each to its
+first scan flop, so give those two inputs 3 ps more hold margin than their budgets ask. TT meets hold. Every scan input has a buffer at its pin. Allow
+for these misses until the block is signed off.
 
 Reserved tracks
 ---------------
 
 20% of the M6 and M7 tracks over the whole block are kept free for your routes, in groups of ten tracks
 out of every fifty. The block's own routes, its power and its clock trunks stay out of them. On release
-1.0 the rules report found 0 of 3,698,253 routed boxes in a group.
+1.2 the rules report found 0 of 3,722,189 routed boxes in a group.
 
 .. list-table::
    :header-rows: 1
@@ -343,8 +344,8 @@ your grid to every M9 strap, along its length, from M9 or above. The GDS carries
 net labels, and ``prasiolite_uci_pg.v`` gives the supply connection of every cell.
 
 The static drop limit is 3% per rail, with 2 mW added to the Liberty power of each memory. The limit is
-shared with the levels above, so your grid's drop to the M9 pins adds to the block's. On release 1.1 the
-block dropped 1.99% (14.0 mV) on VDD and 1.77% on VSS at 123.3 mW of workload power at TT, with each net fed
+shared with the levels above, so your grid's drop to the M9 pins adds to the block's. On release 1.2 the
+block dropped 1.99% (14.0 mV) on VDD and 1.77% on VSS at 123.2 mW of workload power at TT, with each net fed
 at all of its M9 pins and each memory at its Liberty power plus 2 mW.
 
 Memories
@@ -441,7 +442,7 @@ are read for unmatched objects only, and the Liberty models are not compared wit
 
 On the views of the route-05 database the three SPEF parts failed: 5,495 drivers with a load were
 unannotated, because the 1,024 memory output buffers and their output nets had the same names, which a
-Verilog netlist cannot hold. Placement now names those nets apart. On the views of releases 1.0 and 1.1 every part
-passes, the three SPEF parts included.
+Verilog netlist cannot hold. Placement now names those nets apart. On the views of releases 1.0, 1.1 and 1.2 every
+part passes, the three SPEF parts included.
 
 The bad inputs that the check was seen to fail on, and how to run them, are in ``tests/cases/views/``.

@@ -20,9 +20,11 @@ place-07,40fb3c4,global place + resize,-0.051,-3.158,-0.010,0,,18413,100158,CI o
 route-05,60cac5d,clock tree + routing + final,-0.050,-1.689,-0.017,0,0,19135,,
 signoff-02,60cac5d,whole signoff run,-0.055,-3.689,-0.006,,0,19135,,route-05 after the memory-buffer net rename: routing and DRC clean; open rtl (1657 registers unmatched) slack clocks (IQ clock slew) electrical (127 slew pins); IR 1.99%
 synth-02,f714f4b,synthesis + rtl check,,,,,,17216,95617,arrays mapped to registers as sign-off reads them and don't-care bits kept: sign-off rtl on the synthesized netlist passes (1657 RTL registers without partner on signoff-02; 23 with the arrays mapped alone)
-eco-01,f201784,ECO on route-05 copies,0.0007,,,,,,,six attempts (the sixth on route-06: every net rerouted, clean, setup -74.9 ps after); five on copies of the route-05 routed database: extraction in the ECO session made routing read 1.7 million violations; in its own session 30 shorts remain after repair (setup -50.1 to +0.7 ps on the SPEF; 445 hold buffers); rerouting neighbour nets not converged and not in the flow
+eco-01,f201784,ECO on route-05 copies,0.0007,,,,,,,"six attempts (the sixth on route-06: every net rerouted, clean, setup -74.9 ps after); five on copies of the route-05 routed database: extraction in the ECO session made routing read 1.7 million violations; in its own session 30 shorts remain after repair (setup -50.1 to +0.7 ps on the SPEF; 445 hold buffers); rerouting neighbour nets not converged and not in the flow"
 route-06,f201784,synthesis to detailed routing + ECO (stopped),-0.0426,,-0.0000,0,0,19310,100780,release attempt: make signoff on a clean clone stopped in the ECO stage (54 routing violations after eight passes at 45 GB); detailed routing clean (850397 um); placement report global route 33 overflows; clock skew 178.6 ps and insertion 342.3 ps slow by the project script; ECO repair to -6.1 ps on the SPEF
 clock-01,84034de,clock tree + global routing (scratch; route-06 placement),-0.0008,,0.0095,,,,,clone legalization before the tree (the open clone CLK of route-06 reproduced and gone); clock-gate leaves within 20 um and square-law memory tap charge: clk_core skew at global routing 143.5 -> 118.1 ps slow; setup -20.6 -> -0.8 ps; balance on the global routes tried and left out (EST-0104)
-release-1.0,ce47577,make signoff on a clean clone (synthesis to sign-off),-0.0459,-2.621,0.0023,0,0,,99962,SIGNOFF FAIL: equiv and rtl fail only on stale pending rows (both pass otherwise); open slack (setup -45.9 ps SS 209 endpoints; hold met), clocks (port skew, IQ clock slew 114 ps TT), electrical (80 slew pins SS); clock skew 153.7 ps SS by the project script; rules: 45 trunk nets off M6/M7; views read back; 4 h 12 min
+release-1.0,ce47577,make signoff on a clean clone (synthesis to sign-off),-0.0459,-2.621,0.0023,0,0,,99962,"SIGNOFF FAIL: equiv and rtl fail only on stale pending rows (both pass otherwise); open slack (setup -45.9 ps SS 209 endpoints; hold met), clocks (port skew, IQ clock slew 114 ps TT), electrical (80 slew pins SS); clock skew 153.7 ps SS by the project script; rules: 45 trunk nets off M6/M7; views read back; 4 h 12 min"
 closure-02,544dea4,clock tree + global routing (scratch c3 on clock-01's tree) + clock-only detailed routing probes,0.0127,0.0,0.0087,,,,,setup margin 25 ps and slew margin 20% at global routing: setup -0.8 -> +12.7 ps slow (hold +8.7 ps fast); clock repeaters on far sinks (IQ clock pins 81-87 -> 28-36 ps est.); trunk guides lifted to M6/M7: clock-only routing 1471.6 -> 257.8 um off M6/M7 (not in the flow)
-release-1.1,544dea4,make signoff on a clean clone (synthesis to sign-off),-0.0230,-0.310,-0.0029,0,0,,101122,SIGNOFF FAIL: electrical fails only on its stale pending row (every slew item passes); open slack (setup -23.0 ps SS 51 endpoints; hold -2.9 ps FF 5 endpoints) and clocks (clk_core port skew 111.1 ps; clock slew 274.6 ps at one detoured leaf); clock skew 169.7 ps SS and insertion 355.8 ps by the project script; rules: 75 of 969 trunk nets off M6/M7 (67 nets 268.5 um with lifted guides, scratch); views read back; 4 h 11 min
+release-1.1,544dea4,make signoff on a clean clone (synthesis to sign-off),-0.0230,-0.310,-0.0029,0,0,,101122,"SIGNOFF FAIL: electrical fails only on its stale pending row (every slew item passes); open slack (setup -23.0 ps SS 51 endpoints; hold -2.9 ps FF 5 endpoints) and clocks (clk_core port skew 111.1 ps; clock slew 274.6 ps at one detoured leaf); clock skew 169.7 ps SS and insertion 355.8 ps by the project script; rules: 75 of 969 trunk nets off M6/M7 (67 nets 268.5 um with lifted guides, scratch); views read back; 4 h 11 min"
+closure-03,43053ff,clock tree + global routing on release-1.1's placement (scratch s1; release attempts A and B) + global-route repair probes (s4; s5),0.0253,0.0,0.0100,0,,,,clock sinks cut off by a memory moved to a leaf on their side (67 sinks): clk_core skew at global routing 172.2 -> 116.8 ps SS and latency max 412.2 -> 354.4 ps; hold margin 20 ps at global routing: 7824 endpoints and 7554 hold buffers and setup +25.2 -> -22.9 ps (taken back); a second repair after the stage's last legalization: -2.3 -> +25.3 ps (s5); figures of the first columns are s5's
+release-1.2,43053ff,make signoff on a clean clone (global routing to sign-off; earlier stages kept from release attempt A with the same inputs),-0.0192,-0.139,-0.0034,0,0,,101141,SIGNOFF FAIL: open slack (setup -19.2 ps SS 18 endpoints; hold -3.4 ps FF 2 endpoints and -0.7 ps SS on one scan input) and clocks (clk_core port skew 74.0 ps; clock slew 95.5 ps at 30 pins); electrical fails (data slew 376.1 ps at 4 pins); clock skew 130.8 ps SS and insertion 312.9 ps (passes) by the project script; rules: 66 of 973 trunk nets 245.3 um off M6/M7; views read back; 1 h 31 min

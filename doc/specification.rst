@@ -479,7 +479,9 @@ around ``u_polar.u_llr_mem_4`` for 10 registers within 28 x 8 um (``runs/closure
 memory buffers are hung, every register or clock-gate sink that a memory separates from its driver (the
 memory lies between them along one axis and covers both along the other) moves to the nearest leaf on its
 own side that carries the same clock: the same source, the same polarity and the same clock-gate enables on
-the way. The reach is that of the repeaters, 50 um.
+the way. A tree buffer cut off from its driver in the same way moves to a trunk net of the same clock at the
+same depth of the tree on its side; release 1.2 was built before this second part (``runs/closure-03.rst``).
+The reach is that of the repeaters, 50 um.
 
 Before detailed routing, the trunk guides that the global router leaves on M2 to M5 are lifted to M6 where
 they run across and to M7 where they run up and down, with a stack of guides at each end; pin access guides

@@ -1,4 +1,4 @@
-# Clock leaves across memories: move each sink to a leaf on its own side of the memory
+# Clock nets across memories: move each sink to a net of the same clock on its own side of the memory
 # Sourced by the clock tree completion (cts_post.tcl) before the clock repeaters and the leaf
 # balancing.
 #
@@ -9,13 +9,17 @@
 # u_polar.u_gate_result.u_icg_clone5 (10 registers within 28 x 8 um, one of them across
 # u_polar.u_llr_mem_4) ran 316.9 um of guides around the memory: its far register read 111.8 ps of
 # wire delay and 335.6 ps of clock slew, and set the block's clock skew, insertion delay, port skew
-# and clock slew misses. The bare tree of that run had 67 such sinks on 15 leaf nets.
+# and clock slew misses. The bare tree of that run had 67 such sinks on 15 leaf nets. Trunk nets cross
+# too: clknet_4_8__leaf_clk_core ran 300 um of guides for a 67 um pin box on release 1.2's global
+# routes, to a leaf buffer in the pin channel east of u_llr_mem_4.
 #
-# A register or clock-gate sink is cut off from its driver when a memory lies between the two
-# along one axis and covers both along the other. Such a sink moves to the nearest leaf net on its
-# side whose clock is the same: the same source, the same polarity and the same clock-gate enables
-# on the way, so that the register sees the same clock edges. A sink with no such leaf within the
-# reach stays where it is and is listed.
+# A sink is cut off from its driver when a memory lies between the two along one axis and covers
+# both along the other. A register or clock-gate sink moves to the nearest leaf net on its side
+# whose clock is the same: the same source, the same polarity and the same clock-gate enables on the
+# way, so that the register sees the same clock edges. A tree buffer or inverter that drives a net
+# moves to the nearest trunk net of the same clock at the same depth of the tree on its side, so that
+# its branch keeps its number of stages. A sink with no such net within the reach stays where it is
+# and is listed.
 
 proc side_kind { iterm } {
   set master [[$iterm getInst] getMaster]
@@ -147,6 +151,40 @@ proc side_blocker { macros x0 y0 x1 y1 } {
   return ""
 }
 
+
+# The depth of a clock net: the tree stages between it and its source
+proc side_depth { net } {
+  set depth 0
+  while { 1 } {
+    set driver [side_driver $net]
+    if { $driver == "NULL" || $depth > 100 } {
+      return $depth
+    }
+    set next NULL
+    foreach iterm [[$driver getInst] getITerms] {
+      if { [$iterm getIoType] == "INPUT" && [$iterm getNet] != "NULL"
+           && [side_kind $iterm] in {buffer inverter gate} } {
+        set next [$iterm getNet]
+      }
+    }
+    if { $next == "NULL" } {
+      return $depth
+    }
+    set net $next
+    incr depth
+  }
+}
+
+# Whether a tree cell drives a net: the tree builder's dummy loads drive none
+proc side_drives_net { iterm } {
+  foreach output [[$iterm getInst] getITerms] {
+    if { [$output getIoType] == "OUTPUT" && [$output getNet] != "NULL" } {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc move_clock_sinks_to_side { reach_um } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -158,7 +196,7 @@ proc move_clock_sinks_to_side { reach_um } {
       lappend macros [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  # The leaf nets of each clock, by the clock that they carry
+  # The leaf nets of each clock by the clock that they carry, and the trunk nets by clock and depth
   set nets [side_clock_nets $block]
   set leaves [dict create]
   set keys [dict create]
@@ -169,12 +207,23 @@ proc move_clock_sinks_to_side { reach_um } {
     }
     set key [side_clock_key $net]
     dict set keys [$net getName] $key
+    lassign [$driver getAvgXY] ok x y
+    set roles {}
     foreach iterm [$net getITerms] {
-      if { [$iterm getIoType] == "INPUT" && [side_kind $iterm] in {register gate} } {
-        lassign [$driver getAvgXY] ok x y
-        dict lappend leaves $key [list $net $x $y]
-        break
+      if { [$iterm getIoType] != "INPUT" } {
+        continue
       }
+      set kind [side_kind $iterm]
+      if { $kind in {register gate} && "leaf" ni $roles } {
+        lappend roles leaf
+      }
+      if { $kind in {buffer inverter} && [side_drives_net $iterm] && "trunk" ni $roles } {
+        lappend roles trunk
+      }
+    }
+    foreach role $roles {
+      set rkey [expr { $role == "trunk" ? [list $role $key [side_depth $net]] : [list $role $key] }]
+      dict lappend leaves $rkey [list $net $x $y]
     }
   }
   # Decide every move before the first edit
@@ -188,7 +237,15 @@ proc move_clock_sinks_to_side { reach_um } {
     lassign [$driver getAvgXY] ok dx dy
     set key [dict get $keys [$net getName]]
     foreach iterm [$net getITerms] {
-      if { [$iterm getIoType] != "INPUT" || [side_kind $iterm] ni {register gate} } {
+      if { [$iterm getIoType] != "INPUT" || [side_kind $iterm] ni {register gate buffer inverter} } {
+        continue
+      }
+      set role [expr { [side_kind $iterm] in {register gate} ? "leaf" : "trunk" }]
+      if { $role == "trunk" && ![side_drives_net $iterm] } {
+        continue
+      }
+      set rkey [expr { $role == "trunk" ? [list $role $key [side_depth $net]] : [list $role $key] }]
+      if { ![dict exists $leaves $rkey] } {
         continue
       }
       lassign [$iterm getAvgXY] ok sx sy
@@ -198,7 +255,7 @@ proc move_clock_sinks_to_side { reach_um } {
       }
       set best NULL
       set best_distance 0
-      foreach leaf [dict get $leaves $key] {
+      foreach leaf [dict get $leaves $rkey] {
         lassign $leaf other x y
         set distance [expr { abs($x - $sx) + abs($y - $sy) }]
         if { $other == $net || $distance > $reach || [side_blocker $macros $x $y $sx $sy] != "" } {
@@ -212,7 +269,7 @@ proc move_clock_sinks_to_side { reach_um } {
       set sink_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
       if { $best == "NULL" } {
         incr kept
-        puts "Clock sides: $sink_name stays on [$net getName] across $memory, no leaf of its clock on its side within $reach_um um"
+        puts "Clock sides: $sink_name stays on [$net getName] across $memory, no net of its clock on its side within $reach_um um"
         continue
       }
       lappend moves [list $iterm $best]
@@ -225,6 +282,6 @@ proc move_clock_sinks_to_side { reach_um } {
     $iterm disconnect
     $iterm connect $net
   }
-  puts "Clock sides: [llength $moves] sinks moved to a leaf on their side, $kept kept"
+  puts "Clock sides: [llength $moves] sinks moved to a net of their clock on their side, $kept kept"
   return [llength $moves]
 }

@@ -155,11 +155,12 @@ dict for {key iterms} $memory_pins {
 }
 global_connect
 
-# Move the sinks that a memory cuts off from their leaf driver to a leaf on their side
-# The reach is that of the clock repeaters below: on release-1.1's bare tree, 64 of 67 such sinks
-# found a leaf within 40 um and the last three within 48 um. The edits come before the parasitics
-# are first estimated, since the estimator stops on nets that the database changed under it
-# (EST-0104).
+# Move the sinks that a memory cuts off from their driver to a net of the same clock on their side
+# Register and clock-gate sinks go to a leaf net, tree buffers to a trunk net at the same depth. The
+# reach is that of the clock repeaters below: on release-1.1's bare tree, 64 of 67 such register and
+# clock-gate sinks found a leaf within 40 um and the last three within 48 um. The edits come before
+# the parasitics are first estimated, since the estimator stops on nets that the database changed
+# under it (EST-0104).
 source $::env(PROJECT_DIR)/flow/clock_sides.tcl
 move_clock_sinks_to_side 50.0
 

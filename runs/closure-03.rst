@@ -258,3 +258,46 @@ The sides step closed the insertion delay and took 39 ps off the skew; the skew 
 gap between the global routes and the final database is still about 45 ps of setup, as on release 1.1, and
 the data slew and hold misses are on nets that cross a memory; the attempts so far leave that gap where it
 was, and the next one is in the floorplan.
+
+After the release: tree buffers move to their side too
+------------------------------------------------------
+
+The skew that release 1.2 left sits where trunk nets cross the south memory row. The same scan for tree
+buffers whose driver a memory cuts off found, on release-1.1's bare tree, ``clkbuf_leaf_112_clk_core`` in
+the pin channel east of ``u_llr_mem_4`` on ``clknet_4_8__leaf_clk_core`` from the west, and
+``clknet_3_7_0_clk_core_regs`` feeding six leaf buffers across the soft-bit memories 2 and 3, among others.
+A first version of the extension moved buffers onto any net of their clock that drives a buffer, and took
+the tree builder's dummy loads on leaf nets for trunk branches, so that leaf buffers were moved onto leaf
+nets and one onto its own output; it was read on the bare tree only and corrected before any run. The
+step as committed moves a tree buffer or inverter that drives a net to the nearest trunk net of the same
+clock at the same depth of the tree on its side, within 50 um.
+
+Scratch run s6 built the tree of that step on release 1.2's placement with commit 43053ff's other settings
+(its tree completion taken from a copy of the hook that sources the new step) and took it through global
+routing: 74 sinks moved and 16 stayed (the IQ root's branches, the memory buffers and four register leaves
+across ``u_softbit_mem_3`` had no net of their depth on their side within 50 um); the balancing inserted 900
+buffers. ``clknet_4_8__leaf_clk_core`` kept 8 of its pins and its guides fell from 300.4 to 198.4 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (global routes)
+     - release-1.2
+     - s6 (tree buffers moved too)
+   * - clk_core latency min / max SS
+     - 237.5 / 354.4 ps
+     - 246.8 / 332.7 ps
+   * - clk_core skew SS / FF
+     - 116.8 / 89.6 ps
+     - 85.9 / 61.8 ps
+   * - clk_iq skew SS / FF
+     - 38.0 / 39.3 ps
+     - 40.1 / 26.2 ps
+   * - setup SS
+     - +25.3 ps
+     - +25.1 ps
+   * - hold SS / FF
+     - +11.6 / +10.0 ps
+     - +25.9 / +10.0 ps
+
+S6-ROUTED

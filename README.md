@@ -41,7 +41,11 @@ side, the setup gain from a second repair at the end of the global-route stage (
 is left sits at the memories: nets from the memories' pin channels to logic beyond a memory run long.
 
 Every figure below comes from run release-1.2 unless its source says otherwise. Commits after 43053ff
-change documents, records and the pending list only.
+change documents, records and the pending list, except commit c564233, which extends the clock tree step:
+tree buffers that a memory cuts off from their driver move to a trunk net of their clock on their side as
+well. It is not in a release. Scratch run s6 took it through global routing on release 1.2's placement:
+clk_core skew 85.9 ps at SS and 61.8 ps at FF on the global routes, against release 1.2's 116.8 and
+89.6 ps there (`runs/closure-03.rst`); no figure in the table comes from it.
 
 | target | requirement | measured | source |
 |---|---|---|---|

@@ -300,4 +300,40 @@ buffers. ``clknet_4_8__leaf_clk_core`` kept 8 of its pins and its guides fell fr
      - +11.6 / +10.0 ps
      - +25.9 / +10.0 ps
 
-S6-ROUTED
+s6 was then routed in full in its own folder (14 threads, 31 min, 0 violations) and finished by the
+flow's final stage. On its final database, the project's clock tree script with the final SPEF, and
+``signoff run --only slack,clocks,electrical`` on a scratch clone of commit a97bebd with that database
+(the other checks not run, no GDS, no views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (final database)
+     - release-1.2
+     - s6 (scratch, routed)
+   * - setup SS (sign-off)
+     - -19.2 ps, 18 endpoints, TNS -0.14 ns
+     - -24.9 ps, 25 endpoints, TNS -0.19 ns, worst ``u_polar.leaf[0]`` to ``u_polar.compare_q[83]``
+   * - hold FF / SS (sign-off)
+     - -3.4 ps on 2 / -0.7 ps on 1
+     - -1.9 ps on 1 (``scan_in[11]``) / met
+   * - clk_core skew SS / FF (project script)
+     - 130.8 / 98.8 ps
+     - 100.3 / 73.2 ps (FF passes)
+   * - clk_core insertion SS / FF (project script)
+     - 312.9 / 220.9 ps
+     - 297.8 / 208.2 ps
+   * - clk_core port skew (sign-off)
+     - 74.0 ps SS, 65.4 ps TT
+     - passes at every corner
+   * - clock slew TT (sign-off)
+     - 95.5 ps at 30 pins
+     - 95.5 ps at 30 pins, the same worst pin ``u_polar.write_result[4][29]``
+   * - data slew (sign-off)
+     - 4 pins over, worst 376.1 ps
+     - passes (the electrical check failed only on its pending row)
+
+The tree-buffer moves took another 30 ps off the skew at SS and 26 ps at FF, where the skew passes, and
+closed the port skew; setup came out 5.7 ps worse, within what two routings of one design differ by here.
+The clock slew pin is the register that the sides step moved 48 um, and both runs read it alike. This is a
+scratch result of commit c564233, not a release: the next release run builds it.

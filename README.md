@@ -43,9 +43,11 @@ is left sits at the memories: nets from the memories' pin channels to logic beyo
 Every figure below comes from run release-1.2 unless its source says otherwise. Commits after 43053ff
 change documents, records and the pending list, except commit c564233, which extends the clock tree step:
 tree buffers that a memory cuts off from their driver move to a trunk net of their clock on their side as
-well. It is not in a release. Scratch run s6 took it through global routing on release 1.2's placement:
-clk_core skew 85.9 ps at SS and 61.8 ps at FF on the global routes, against release 1.2's 116.8 and
-89.6 ps there (`runs/closure-03.rst`); no figure in the table comes from it.
+well. It is not in a release. Scratch run s6 built it on release 1.2's placement and routed it: on its
+final database the project script reads 100.3 ps of clk_core skew at SS and 73.2 ps at FF (FF passes),
+and sign-off's slack, clocks and electrical checks alone read setup -24.9 ps at SS, hold -1.9 ps at FF on
+one scan input, clk_core port skew and data slew passing, and the same clock slew miss (95.5 ps at 30 pins)
+(`runs/closure-03.rst`). No figure in the table comes from it; the next release run builds it.
 
 | target | requirement | measured | source |
 |---|---|---|---|

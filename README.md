@@ -111,8 +111,13 @@ Open (each also stands in `signoff/pending`), with the attempts behind each:
   (route-02), trees on the ports' nets only at minimum width and double spacing (route-05), and trunk
   guides lifted to M6 and M7 before detailed routing, in the flow since commit afd6591
   (`runs/closure-02.rst`, `runs/closure-03.rst`: 1,271.1 to 245.3 um). Most of what is left is via landings
-  and jogs under 2 um near a pin; the longest is 10.2 um on M5 in `clknet_3_3_0_clk_core`. Where the router
-  adds them was not traced. Until this is clean the block is not done, although sign-off passes.
+  and jogs under 2 um near a pin; the longest is 10.2 um on M5 in `clknet_3_3_0_clk_core`. A probe of the
+  release database traced most of the length to the reserved groups: a group is 0.608 um wide and a global
+  routing cell 0.57 um, so a one-cell trunk guide on M6 or M7 can lie in a group and the router runs beside
+  it on M4 or M5 (242 of the 285.1 um at or in the groups). Opening the trunk guides by one cell halved the
+  length in a scratch routing but left more nets astray (89 nets, 139.0 um), so it is not in the flow; a
+  second form was not finished (`runs/closure-05.rst`). Until this is clean the block is not done, although
+  sign-off passes.
 - The cell count is above the requirement's estimate of 50,000 placed instances. `PE_PER_PATH` = 2 would
   save only 4.5% and miss the cycle requirement, so 4 stays (`runs/synth-01.rst`).
 - Not traced: the IQ clock's latency on the global routes rose by about 44 ps between scratch runs s6 and s7

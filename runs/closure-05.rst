@@ -69,9 +69,11 @@ Rebuild on a new machine
 
 The machine was replaced between sessions, and every build folder went with it (release 1.4's among them).
 ``make place`` on a clean clone of commit 37370e9 with an empty ``build/`` rebuilt synthesis, the floorplan
-with its checks and placement in 25 min 50 s (8 threads; exit 0). The clock tree, global routing and the
-placement report were started after it and had not finished when this record was written, so nothing
-after placement was rebuilt or compared with release 1.4's figures in this session.
+with its checks and placement in 25 min 50 s (8 threads; exit 0). ``make global-route`` then rebuilt the
+clock tree and global routing (exit 0, 14:12 to 14:40 UTC). Its stage report reads setup +24.4 ps and
+clk_core skew 72.5 ps at SS and 47.2 ps at FF, the figures that release 1.4's global-route stage gave;
+hold reads +7.7 ps at FF and +21.8 ps at SS. The placement report was stopped unfinished to free the cores,
+and no stage after global routing ran on this machine, so d2 was not run again.
 
 Not done
 --------

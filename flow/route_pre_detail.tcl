@@ -67,18 +67,24 @@ foreach net $trunks {
 }
 puts "Detailed routing: trunk guides by layer: $guide_layers"
 
-# Lift the trunk guides to M6 and M7
-# The global router leaves trunk segments on M4 and M5 although M6-M7 is the layer range of these
-# nets: release-1.1 routed 75 of 969 trunk nets with 1,271.1 um off M6 and M7. Each trunk guide
-# on M2 to M5 that is longer than a gcell or touches none of the net's pins moves to M6 where it
-# runs across and to M7 where it runs up and down, and each of its ends gets a stack of guides from
-# its own layer to M7, so that the net stays connected. Pin access guides stay. A detailed routing
-# of release-1.1's global routes with these guides ended with 0 violations and 67 nets, 268.5 um
-# off M6 and M7, in short jogs (run closure-03).
-set lift_tech [ord::get_db_tech]
-set lift_pin_gcell 600
-set lift_count 0
+# Give each trunk net M6 and M7 over its pins, and the lower layers only at the pins
+# The global router leaves trunk segments on M4 and M5 although M6-M7 is the layer range of these nets,
+# and one global routing cell (0.57 um) is narrower than a reserved group (0.608 um in every 3.2 um), so
+# a trunk guide can lie wholly in a group where no track is free: release-1.4 routed 65 of 943 trunk
+# nets with 285.1 um off M6 and M7, most of it beside guides in the groups (run closure-05). Each trunk
+# net keeps guides on M1 to M5 over its pins only, and gets one guide on each of M6 and M7 over the box
+# of its pins grown by two global routing cells, clamped to the die.
+set trunk_tech [ord::get_db_tech]
+set trunk_xs [[$block getGCellGrid] getGridX]
+if { [llength $trunk_xs] < 2 } {
+  error "Detailed routing: no global routing cell grid"
+}
+set trunk_margin [expr { 2 * ([lindex $trunk_xs 1] - [lindex $trunk_xs 0]) }]
+set trunk_die [$block getDieArea]
 foreach net $trunks {
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
   set pins {}
   foreach iterm [$net getITerms] {
     lappend pins [$iterm getBBox]
@@ -86,49 +92,68 @@ foreach net $trunks {
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getBBox]
   }
-  set drop {}
-  set add {}
-  foreach guide [$net getGuides] {
-    set layer [$guide getLayer]
-    if { [$layer getName] ni {M2 M3 M4 M5} } {
-      continue
+  set x0 [$trunk_die xMax]
+  set y0 [$trunk_die yMax]
+  set x1 [$trunk_die xMin]
+  set y1 [$trunk_die yMin]
+  foreach pin $pins {
+    set x0 [expr { min($x0, [$pin xMin]) }]
+    set y0 [expr { min($y0, [$pin yMin]) }]
+    set x1 [expr { max($x1, [$pin xMax]) }]
+    set y1 [expr { max($y1, [$pin yMax]) }]
+    for { set level 1 } { $level <= 5 } { incr level } {
+      set layer [$trunk_tech findRoutingLayer $level]
+      odb::dbGuide_create $net $layer $layer [odb::new_Rect [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]] 0
     }
-    set box [$guide getBox]
-    set at_pin 0
-    foreach pin $pins {
-      if { [$pin xMax] >= [$box xMin] && [$pin xMin] <= [$box xMax]
-           && [$pin yMax] >= [$box yMin] && [$pin yMin] <= [$box yMax] } {
-        set at_pin 1
-        break
-      }
-    }
-    if { $at_pin && max([$box dx], [$box dy]) <= $lift_pin_gcell } {
-      continue
-    }
-    set x0 [$box xMin]
-    set y0 [$box yMin]
-    set x1 [$box xMax]
-    set y1 [$box yMax]
-    set side [expr { min($x1 - $x0, $y1 - $y0) }]
-    if { $x1 - $x0 > $y1 - $y0 } {
-      lappend add [list [$lift_tech findLayer M6] $x0 $y0 $x1 $y1]
-    } elseif { $y1 - $y0 > $x1 - $x0 } {
-      lappend add [list [$lift_tech findLayer M7] $x0 $y0 $x1 $y1]
-    }
-    for { set level [$layer getRoutingLevel] } { $level <= 7 } { incr level } {
-      set stack_layer [$lift_tech findRoutingLayer $level]
-      lappend add [list $stack_layer $x0 $y0 [expr { $x0 + $side }] [expr { $y0 + $side }]]
-      lappend add [list $stack_layer [expr { $x1 - $side }] [expr { $y1 - $side }] $x1 $y1]
-    }
-    lappend drop $guide
   }
-  foreach guide $drop {
-    odb::dbGuide_destroy $guide
-    incr lift_count
-  }
-  foreach entry $add {
-    lassign $entry layer x0 y0 x1 y1
-    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+  set box [odb::new_Rect [expr { max([$trunk_die xMin], $x0 - $trunk_margin) }] \
+    [expr { max([$trunk_die yMin], $y0 - $trunk_margin) }] [expr { min([$trunk_die xMax], $x1 + $trunk_margin) }] \
+    [expr { min([$trunk_die yMax], $y1 + $trunk_margin) }]]
+  foreach name {M6 M7} {
+    set layer [$trunk_tech findLayer $name]
+    odb::dbGuide_create $net $layer $layer $box 0
   }
 }
-puts "Detailed routing: $lift_count trunk guides lifted to M6 and M7"
+puts "Detailed routing: [llength $trunks] trunk nets given M6 and M7 over their pins"
+
+# Route the clock trunks first
+# With the whole design in the router at once, the trunks meet tracks already taken over their pins and
+# jog on M2 to M5. The trunk nets are routed alone first, and the full detailed routing then takes them
+# as routed and routes the rest round them. For the first pass every other signal net is marked special,
+# which the router skips, and its guides are held aside; both are put back after it. The access points of
+# every pin are found first, with every net in place, since the router's write-back of access points
+# stopped with signal 11 in dbITerm::setAccessPoint on the pins of the held nets (run closure-06).
+pin_access -verbose 1
+set first_skip {}
+set first_trunks [dict create]
+foreach net $trunks {
+  dict set first_trunks [$net getName] 1
+}
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  if { [dict exists $first_trunks [$net getName]] } {
+    continue
+  }
+  set saved {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend saved [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested]]
+    odb::dbGuide_destroy $guide
+  }
+  $net setSpecial
+  lappend first_skip [list $net $saved]
+}
+puts "Detailed routing: trunk pass over [llength $trunks] nets, [llength $first_skip] nets held back"
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_trunks.rpt -verbose 1 -no_pin_access
+foreach entry $first_skip {
+  lassign $entry net saved
+  $net clearSpecial
+  foreach guide $saved {
+    lassign $guide layer via_layer x0 y0 x1 y1 congested
+    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested
+  }
+}
+puts "Detailed routing: trunk pass done"

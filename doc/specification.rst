@@ -490,10 +490,13 @@ global routing, every clk_core leaf that arrives within 12 ps of the latest on t
 last buffer of its balancing chain, through the resizer, and the stage then repairs again
 (``runs/closure-04.rst``).
 
-Before detailed routing, the trunk guides that the global router leaves on M2 to M5 are lifted to M6 where
-they run across and to M7 where they run up and down, with a stack of guides at each end; pin access guides
-stay. The router keeps M6-M7 as the trunks' layer range, yet left 1,271.1 um of trunk wire below M6 on
-release 1.1.
+Before detailed routing, each clock trunk net loses the guides of the global router: it keeps guides on M1
+to M5 over its pins only, and gets one guide on each of M6 and M7 over the box of its pins grown by two
+global routing cells. A reserved group (0.608 um in every 3.2 um) is wider than a routing cell (0.57 um), so
+a trunk guide one cell wide could lie wholly in a group, and the router ran beside it on M4 or M5
+(``runs/closure-05.rst``). The trunk nets are then routed alone, with every other signal net held back, and
+the full detailed routing routes the rest round them (``runs/closure-06.rst``). The trunks keep double
+spacing on M6 and M7 at minimum width.
 
 The product manufacturability rules are generated from the installed kit at build time by one script, and
 only tighten it:

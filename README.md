@@ -37,13 +37,23 @@ data slew and the core clock skew (130.8 to 75.8 ps), through an ECO stage that 
 the routed database, a clock-gate clone for registers that the sides step moved far, and one balancing
 buffer taken off the latest clock leaves on the global routes (`runs/closure-04.rst`).
 
-Every figure below comes from run release-1.4 unless its source says otherwise. Commits after 35c8a6c
-change documents and records only.
+**The flow on `main` is newer than release 1.4 and is not released.** Commit c01d639 routes the clock
+trunks alone before the rest, with guides on M6 and M7 over their pins and guides below M6 at the pins only
+(`runs/closure-06.rst`). One `make signoff` of that flow (run closure-07, `runs/closure-07.rst`, from global
+routing on, on a build folder whose earlier stages had the same inputs) cut the stray trunk wire from 65 nets
+and 285.1 um to 34 nets and 40.5 um, but sign-off failed on one hold path: -0.528 ps at FF from `scan_in[5]`
+to `u_rate_recovery.bank[199]/SI`, whose two buffers are RVT already, so the ECO had no move left. Run
+closure-07 ended with SIGNOFF FAIL on that check alone; the miss now stands in `signoff/pending`, which no
+run has read since. The hand-off stays release 1.4.
+
+Every figure below comes from run release-1.4 unless its source says otherwise; the rows for the clock
+trunk layers and hold also give run closure-07. Commits after 35c8a6c change documents, records and the
+detailed-routing step (c01d639).
 
 | target | requirement | measured | source |
 |---|---|---|---|
 | core clock | 800 MHz at SS, 0.63 V, 100 C | +2.1 ps WNS at SS in `func` (met), worst `u_polar.active[2]` to `u_polar.stage8[0][1]`; -35.3 ps on 21 endpoints before the ECO stage; `shift` meets setup | release-1.4 |
-| hold | met at SS and FF | +1.4 ps at FF and +7.0 ps at SS, in both modes (met) | release-1.4 |
+| hold | met at SS and FF | +1.4 ps at FF and +7.0 ps at SS, in both modes (met); the flow on `main` gives -0.528 ps at FF on 1 endpoint (missed) | release-1.4; closure-07 |
 | core clock insertion delay | at most 350 ps | 272.8 ps SS, 184.5 ps FF by the project script on the final database with its SPEF | release-1.4 |
 | core clock skew | at most 80 ps | 75.8 ps SS, 49.9 ps FF (met): registers 204.6 to 272.8 ps, memories 197.0 to 233.5 ps at SS | release-1.4 |
 | clock port skew, slew | signoff's bars | clk_core port skew 34.0 ps at SS against 62.5 ps; clock slew 57.1 ps against 60 ps at TT; clk_iq and clk_apb pass | release-1.4 |
@@ -58,7 +68,7 @@ change documents and records only.
 | DRC | no class of error beyond a stock block's | clean: 0 violations of the 258 rules run, beside the markers of the rules that stock blocks break too | release-1.4 |
 | reserved M6 and M7 tracks | empty | 0 of 3,719,493 routed boxes in a reserved group | rules report, release-1.4 |
 | padding | one site each side | 0 of 30,186 padded cells without a free site | rules report, release-1.4 |
-| clock trunk layers | M6 and M7 only | 65 of 943 trunk nets with 285.1 um off M6 and M7 (failing); release 1.3 had 68 nets with 319.5 um | rules report, release-1.4 |
+| clock trunk layers | M6 and M7 only | 65 of 943 trunk nets with 285.1 um off M6 and M7 (failing); the flow on `main` 34 nets with 40.5 um (failing) | rules report, release-1.4; closure-07 |
 | SLVT share | at most 35% of cells | 15.34% of the cells | checks on release-1.4 |
 | scan | 16 chains balanced within one flop, two domain changes | 16 chains of 758 to 759 flops over 12,132 flops, two domain changes through lockup latches; shift simulation passes through every chain | checks on release-1.4 |
 | global routing | no overflow | 0 overflow | release-1.4 |
@@ -106,18 +116,23 @@ Closed:
 
 Open (each also stands in `signoff/pending`), with the attempts behind each:
 
-- Clock trunk layers, in the rules report: 65 of 943 trunk nets with 285.1 um off M6 and M7 (release-1.4;
-  release 1.3 68 nets, 319.5 um; release 1.2 66 nets, 245.3 um). Attempts: a double-width trunk rule
-  (route-02), trees on the ports' nets only at minimum width and double spacing (route-05), and trunk
-  guides lifted to M6 and M7 before detailed routing, in the flow since commit afd6591
-  (`runs/closure-02.rst`, `runs/closure-03.rst`: 1,271.1 to 245.3 um). Most of what is left is via landings
-  and jogs under 2 um near a pin; the longest is 10.2 um on M5 in `clknet_3_3_0_clk_core`. A probe of the
-  release database traced most of the length to the reserved groups: a group is 0.608 um wide and a global
-  routing cell 0.57 um, so a one-cell trunk guide on M6 or M7 can lie in a group and the router runs beside
-  it on M4 or M5 (242 of the 285.1 um at or in the groups). Opening the trunk guides by one cell halved the
-  length in a scratch routing but left more nets astray (89 nets, 139.0 um), so it is not in the flow; a
-  second form was not finished (`runs/closure-05.rst`). Until this is clean the block is not done, although
-  sign-off passes.
+- Clock trunk layers, in the rules report: 34 of 943 trunk nets with 40.5 um off M6 and M7 with the flow on
+  `main` (run closure-07); 65 nets, 285.1 um in release 1.4. Attempts: a double-width trunk rule (route-02),
+  trees on the ports' nets only at minimum width and double spacing (route-05), trunk guides lifted to M6
+  and M7 (`runs/closure-02.rst`, `runs/closure-03.rst`: 1,271.1 to 245.3 um), trunk guides opened round the
+  reserved groups (`runs/closure-05.rst`, `runs/closure-06.rst`: 82.9 um at best), and, in the flow since
+  commit c01d639, guides on M6 and M7 over the pins with the trunks routed first (`runs/closure-06.rst`,
+  `runs/closure-07.rst`). What is left is what the trunk pass leaves on an empty floor: short trunk nets
+  between neighbouring clock cells (a clock gate to its first delay buffer, one delay buffer to the next)
+  joined on M2 or M3 in one piece of 1.0 to 1.7 um between two pins, pins under a reserved M6 group that
+  rise on M5 past it, pins beside an M5 power strap, and a few short M5 dips in M6 runs. The guides cannot
+  part the short nets, since the router widens a guide to whole routing cells. Until this is clean the
+  block is not done, although release 1.4 passes sign-off.
+- Hold with the flow on `main`: -0.528 ps at FF in `func` and `shift`, `scan_in[5]` to
+  `u_rate_recovery.bank[199]/SI` (run closure-07). The path's two buffers are RVT already, and the capture
+  flop at RVT or SLVT reads -1.03 or -1.66 ps, so the threshold-voltage ECO cannot mend it; the routed clock
+  wiring moved hold at FF from +7.7 ps on the global routes to -3.0 ps before the ECO. A larger hold margin
+  in the global-route stage's second repair is the next attempt; it has not run.
 - The cell count is above the requirement's estimate of 50,000 placed instances. `PE_PER_PATH` = 2 would
   save only 4.5% and miss the cycle requirement, so 4 stays (`runs/synth-01.rst`).
 - Not traced: the IQ clock's latency on the global routes rose by about 44 ps between scratch runs s6 and s7

@@ -77,6 +77,10 @@ and with it this path's slack, from the global-route estimate that the hold repa
 A hold buffer on the routed database needs new routing, which run eco-01 found to cost more than it gained;
 a larger hold margin for this input in the global-route stage was not tried.
 
+The pending list's new hold row was read once against this run's database: ``signoff run --only slack``
+with its own ``--out`` gave ``OPEN slack`` for both failing items and ``SIGNOFF PARTIAL`` (20:43 to
+20:50).
+
 Not done
 --------
 

@@ -81,10 +81,23 @@ The pending list's new hold row was read once against this run's database: ``sig
 with its own ``--out`` gave ``OPEN slack`` for both failing items and ``SIGNOFF PARTIAL`` (20:43 to
 20:50).
 
+A larger hold margin, stopped
+-----------------------------
+
+One attempt at the miss was started at 20:50 in the same clone, from global routing on: the global-route
+stage's second repair aimed hold at 15 ps instead of the stage's 10 ps (``HOLD_SLACK_MARGIN`` raised by
+5 ps around that one ``repair_timing`` call in ``flow/route_post_global.tcl``). The first repair of the stage
+had found 342 endpoints under its 10 ps; the second found 2,739 under 15 ps and buffered them one by one:
+after 2,560 iterations it had inserted 2,296 buffers (+0.9% area) with the worst hold held at 10.4 ps on
+``u_iq_pipe.stage1_data[7]/SI``. It was stopped at 21:27, before detailed routing, as a change of the whole
+design for one path that was not converging. The change did not go into the flow. A fix that works on the
+one path (a delay cell on ``scan_in[5]``'s net in the global-route stage, or a margin on the scan input
+ports only) was not tried.
+
 Not done
 --------
 
-- No fix of the hold miss was run.
+- No fix of the hold miss ran to the end.
 - ``signoff run --release`` was not run; the views were written and read back by ``make views-check``
   (13 passed), but none of them is a release view.
 - The clone's ``--record`` wrote its figures to its own ``runs/signoff.csv``; the committed one stays

@@ -131,8 +131,10 @@ Open (each also stands in `signoff/pending`), with the attempts behind each:
 - Hold with the flow on `main`: -0.528 ps at FF in `func` and `shift`, `scan_in[5]` to
   `u_rate_recovery.bank[199]/SI` (run closure-07). The path's two buffers are RVT already, and the capture
   flop at RVT or SLVT reads -1.03 or -1.66 ps, so the threshold-voltage ECO cannot mend it; the routed clock
-  wiring moved hold at FF from +7.7 ps on the global routes to -3.0 ps before the ECO. A larger hold margin
-  in the global-route stage's second repair is the next attempt; it has not run.
+  wiring moved hold at FF from +7.7 ps on the global routes to -3.0 ps before the ECO. A 15 ps hold margin
+  in the global-route stage's second repair was stopped before routing: it buffered 2,739 endpoints one by
+  one (2,296 buffers after 2,560 iterations) and is not in the flow (`runs/closure-07.rst`). A fix on the one
+  path (a delay cell on `scan_in[5]`'s net before detailed routing) is the next attempt.
 - The cell count is above the requirement's estimate of 50,000 placed instances. `PE_PER_PATH` = 2 would
   save only 4.5% and miss the cycle requirement, so 4 stays (`runs/synth-01.rst`).
 - Not traced: the IQ clock's latency on the global routes rose by about 44 ps between scratch runs s6 and s7

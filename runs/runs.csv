@@ -37,3 +37,4 @@ release-1.4,35c8a6c,make signoff on a clean clone (global routing to sign-off; s
 closure-05,37370e9,"probe of release-1.4 routed database; scratch detailed routing d1/d2 on release-1.4 global routes; make place on a new machine",,,,,0,,,"stray trunk wire 285.1 um: 134 um at reserved-group crossings, 63 um in M6 group rows, 44 um in M7 group columns, 37 um elsewhere (groups 0.608 um against a 0.57 um routing cell); d1 (trunk guides on M6/M7 and pin stacks on M4-M7 one cell wider): 0 violations, 89 nets 139.0 um; d2 not finished; make place rebuilt in 25 min 50 s; not a release"
 closure-06,e542d34,"make global-route on a new machine; scratch detailed routing d2, d3, d3b, d4, d5 of its global routes at 7 threads",,,,0,0,,,"global-route stage figures as release 1.4 (setup +24.4 ps SS, hold +7.7 ps FF, clk_core skew 72.5/47.2 ps); rules report trunk layers: d2 (guides opened one cell) 52 nets 82.9 um; d3 (trunks routed first, other nets special) signal 11 writing access points; d3b (pin_access first) 49 nets 72.1 um; d4 stopped; d5 (M1-M5 guides at pins only, M6/M7 over the pins' box) trunk pass alone 33 nets 38.8 um, full routing stopped; d5 set-up into the flow in c01d639; not a release"
 closure-07,c01d639,make signoff on a clean clone (placement report and detailed routing to sign-off; synthesis to global routing kept from closure-06's build folder with the same inputs),0.0028,0.0,-0.000528,0,0,,,"SIGNOFF FAIL on slack only: hold -0.528 ps at FF (scan_in[5] to u_rate_recovery.bank[199]/SI, two RVT buffers, no ECO move); trunks routed first with M6/M7 guides over the pins: rules report 34 of 943 trunk nets 40.5 um off M6/M7 (release 1.4: 65 nets 285.1 um); detailed routing 38.7 min at 14 threads, 0 violations; ECO 27 to SLVT, 7 slower; setup +2.8 ps SS; clock tree 77.6 ps SS / 53.8 ps FF skew; views read back; not a release"
+closure-07-h,c1b665f,"scratch: global-route stage with its second repair at a 15 ps hold margin (change not in the flow), in closure-07's clone",,,,,,,,"second repair found 2,739 endpoints under 15 ps (342 under 10 ps in the first) and inserted 2,296 hold buffers in 2,560 iterations (+0.9% area) with the worst held at 10.4 ps on u_iq_pipe.stage1_data[7]/SI; stopped before detailed routing as not converging"

@@ -58,7 +58,45 @@ puts [format "Global routing: %d delay buffers taken off leaves within %.0f ps o
 # it. On release 1.3's global routes net13754 then read 289 ps at the slow corner against the 224 ps that
 # the stage repairs to; routed it read 344.8 ps and failed sign-off (runs/release-1.3.rst). So slew is
 # repaired once more after the second setup and hold repair.
+#
+# The paths from the input ports repair with 10 ps of hold beyond the stage's margin. Their hold counts
+# from the mean clock arrival at the registers, which the detailed routes of the clock move. On run
+# closure-07 hold at FF fell from +7.7 ps on the global routes to -3.0 ps routed, and sign-off failed on
+# scan_in[5] by 0.528 ps; 17 input ports there had less than 5 ps and 94 less than 10 ps, against 2,739
+# register endpoints under a 15 ps margin, too many to repair. Sign-off at the level above also reads
+# hold at the block's edge a few ps worse than the block alone. Each port's minimum input delay, as the
+# stage's constraints give it, is lowered by the extra margin for the repair and set back after it. With
+# -add_delay OpenSTA keeps the smaller of two minimum delays, so the value is set back without it, which
+# replaces the delay of that clock and drops the port's other clocks: each port must have one.
+set top_port_margin 10.0
+set top_port_delays {}
+set top_sdc [open $::env(RESULTS_DIR)/4_cts.sdc]
+foreach line [split [read $top_sdc] "\n"] {
+  if { [regexp {^set_input_delay (\S+) (.* -min .*)$} $line -> delay rest] } {
+    lappend top_port_delays [list $delay $rest]
+  }
+}
+close $top_sdc
+if { [llength $top_port_delays] == 0 } {
+  utl::error FLW 961 "No minimum input delay found in 4_cts.sdc."
+}
+set top_port_names [lmap entry $top_port_delays { regexp -inline {\[get_ports .*\]$} [lindex $entry 1] }]
+if { [llength [lsort -unique $top_port_names]] != [llength $top_port_names] } {
+  utl::error FLW 962 "A port has more than one minimum input delay in 4_cts.sdc."
+}
+foreach entry $top_port_delays {
+  lassign $entry delay rest
+  eval set_input_delay [expr { $delay - $top_port_margin }] $rest
+}
+puts [format "Global routing: %d minimum input delays lowered by %.1f ps for the repair" \
+  [llength $top_port_delays] $top_port_margin]
+report_worst_slack -min -digits 1
 repair_timing_helper
+foreach entry $top_port_delays {
+  lassign $entry delay rest
+  regsub { -add_delay} $rest {} rest
+  eval set_input_delay $delay $rest
+}
 repair_design_helper
 global_route -start_incremental
 detailed_placement
@@ -69,3 +107,9 @@ puts "Global routing: setup and hold after the second repair"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
+set top_to_ps [expr { [sta::unit_scale time] / 1e-12 }]
+set top_port_path [lindex [find_timing_paths -from [all_inputs -no_clocks] -path_delay min -sort_by_slack] 0]
+puts [format "Global routing: worst hold from an input port %.1f ps, %s to %s" \
+  [expr { [get_property $top_port_path slack] * $top_to_ps }] \
+  [get_full_name [get_property $top_port_path startpoint]] \
+  [get_full_name [get_property $top_port_path endpoint]]]

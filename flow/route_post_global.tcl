@@ -59,18 +59,29 @@ puts [format "Global routing: %d delay buffers taken off leaves within %.0f ps o
 # the stage repairs to; routed it read 344.8 ps and failed sign-off (runs/release-1.3.rst). So slew is
 # repaired once more after the second setup and hold repair.
 #
-# The paths from the input ports repair with 10 ps of hold beyond the stage's margin. Their hold counts
-# from the mean clock arrival at the registers, which the detailed routes of the clock move. On run
-# closure-07 hold at FF fell from +7.7 ps on the global routes to -3.0 ps routed, and sign-off failed on
-# scan_in[5] by 0.528 ps; 17 input ports there had less than 5 ps and 94 less than 10 ps, against 2,739
-# register endpoints under a 15 ps margin, too many to repair. Sign-off at the level above also reads
-# hold at the block's edge a few ps worse than the block alone. Each port's minimum input delay, as the
-# stage's constraints give it, is lowered by the extra margin for the repair and set back after it. With
-# -add_delay OpenSTA keeps the smaller of two minimum delays, so the value is set back without it, which
-# replaces the delay of that clock and drops the port's other clocks: each port must have one.
-set top_port_margin 10.0
+# The constraints are read again first, so that the port budgets count from the mean clock arrival on
+# the global routes, as sign-off counts them on the routed tree, and not from the reference register
+# that the tree stage picked on its estimates. The ECO stage does the same on the routed database.
+# The paths from the input ports then repair with 15 ps of hold beyond the stage's margin, since the
+# detailed routes move the clock arrivals that their hold counts from. With the reference of the tree
+# stage and 10 ps, hold at FF from scan_in[11] fell from at least +14.8 ps on the global routes to
+# -0.46 ps routed, and sign-off failed (run closure-08); without the extra margin scan_in[5] failed by
+# 0.528 ps (run closure-07). A 15 ps margin for every endpoint buffered 2,739 of them without converging
+# (run closure-07). Each port's minimum input delay is lowered by the extra margin for the repair and
+# set back after it. With -add_delay OpenSTA keeps the smaller of two minimum delays, so the value is
+# set back without it, which replaces the delay of that clock and drops the port's other clocks: each
+# port must have one.
+set ::clock_tree_built 1
+foreach sdc_file $::env(BACKEND_SDC_FILES) {
+  uplevel #0 [list read_sdc $sdc_file]
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+set top_sdc_file $::env(RESULTS_DIR)/5_1_grt_repair.sdc
+write_sdc -no_timestamp $top_sdc_file
+set top_port_margin 15.0
 set top_port_delays {}
-set top_sdc [open $::env(RESULTS_DIR)/4_cts.sdc]
+set top_sdc [open $top_sdc_file]
 foreach line [split [read $top_sdc] "\n"] {
   if { [regexp {^set_input_delay (\S+) (.* -min .*)$} $line -> delay rest] } {
     lappend top_port_delays [list $delay $rest]
@@ -78,11 +89,11 @@ foreach line [split [read $top_sdc] "\n"] {
 }
 close $top_sdc
 if { [llength $top_port_delays] == 0 } {
-  utl::error FLW 961 "No minimum input delay found in 4_cts.sdc."
+  utl::error FLW 961 "No minimum input delay found in $top_sdc_file."
 }
 set top_port_names [lmap entry $top_port_delays { regexp -inline {\[get_ports .*\]$} [lindex $entry 1] }]
 if { [llength [lsort -unique $top_port_names]] != [llength $top_port_names] } {
-  utl::error FLW 962 "A port has more than one minimum input delay in 4_cts.sdc."
+  utl::error FLW 962 "A port has more than one minimum input delay in $top_sdc_file."
 }
 foreach entry $top_port_delays {
   lassign $entry delay rest

@@ -38,3 +38,5 @@ closure-05,37370e9,"probe of release-1.4 routed database; scratch detailed routi
 closure-06,e542d34,"make global-route on a new machine; scratch detailed routing d2, d3, d3b, d4, d5 of its global routes at 7 threads",,,,0,0,,,"global-route stage figures as release 1.4 (setup +24.4 ps SS, hold +7.7 ps FF, clk_core skew 72.5/47.2 ps); rules report trunk layers: d2 (guides opened one cell) 52 nets 82.9 um; d3 (trunks routed first, other nets special) signal 11 writing access points; d3b (pin_access first) 49 nets 72.1 um; d4 stopped; d5 (M1-M5 guides at pins only, M6/M7 over the pins' box) trunk pass alone 33 nets 38.8 um, full routing stopped; d5 set-up into the flow in c01d639; not a release"
 closure-07,c01d639,make signoff on a clean clone (placement report and detailed routing to sign-off; synthesis to global routing kept from closure-06's build folder with the same inputs),0.0028,0.0,-0.000528,0,0,,,"SIGNOFF FAIL on slack only: hold -0.528 ps at FF (scan_in[5] to u_rate_recovery.bank[199]/SI, two RVT buffers, no ECO move); trunks routed first with M6/M7 guides over the pins: rules report 34 of 943 trunk nets 40.5 um off M6/M7 (release 1.4: 65 nets 285.1 um); detailed routing 38.7 min at 14 threads, 0 violations; ECO 27 to SLVT, 7 slower; setup +2.8 ps SS; clock tree 77.6 ps SS / 53.8 ps FF skew; views read back; not a release"
 closure-07-h,c1b665f,"scratch: global-route stage with its second repair at a 15 ps hold margin (change not in the flow), in closure-07's clone",,,,,,,,"second repair found 2,739 endpoints under 15 ps (342 under 10 ps in the first) and inserted 2,296 hold buffers in 2,560 iterations (+0.9% area) with the worst held at 10.4 ps on u_iq_pipe.stage1_data[7]/SI; stopped before detailed routing as not converging"
+closure-08,4026bd2,make signoff on a clean clone (global routing to sign-off; synthesis to clock tree and the placement report kept from closure-07's build folder with the same inputs),0.0034,0.0,-0.000675,0,0,,,"SIGNOFF OPEN on slack only (pending hold row): hold -0.675 ps at FF, scan_in[11] to u_rm_decoder.gen_word[0].stored[48]/SI; input ports repaired to 20 ps of hold on the global routes against the tree stage's port reference (192 hold buffers, ports at least +14.8 ps), which read about 16 ps later than sign-off's; detailed routing 0 violations, 845,124 um; ECO 51 to SLVT, 3 slower; setup +3.4 ps SS; clock tree 76.6 ps SS / 52.9 ps FF skew; rules report 34 of 943 trunk nets 44.1 um off M6/M7; not a release"
+cts-z1,8f3bab7,"scratch: clock-tree stage with each delay chain laid straight from its driver to its registers' centre, 3 um a hop at least (not in the flow)",,,,,,,,"balancing diverged: latest leaf 345.5 to 748.7 ps in four passes, 10,323 delay buffers against 899; stopped in the tree stage"

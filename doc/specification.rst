@@ -526,7 +526,12 @@ again, which took 27 ps of that setup margin away, so it repairs once more on th
 legalizes and routes again, which keeps the margin. Slew is repaired once more after that second setup and hold repair, which had
 resized the loads of a net that then read 289 ps against the 224 ps target and failed sign-off once routed
 (``runs/release-1.4.rst``). A hold margin of 20 ps there cost more setup than it
-gained (``runs/closure-03.rst``).
+gained (``runs/closure-03.rst``). Before that second repair the stage reads the constraints again, so that
+the port budgets count from the mean clock arrival on the global routes, as sign-off counts them on the
+routed tree. The tree stage's reference register read the hold of one scan input 16 ps better than that,
+and the routed block then missed hold there (``runs/closure-08.rst``). In the same repair every path from
+an input port aims at 15 ps more hold than the stage's margin, since the detailed routes of the clock move
+the arrivals that port budgets count from.
 
 The last setup and hold misses are repaired on the routed database by an ECO stage that changes threshold
 voltages only. The SLVT, LVT and RVT copies of a cell share outline, pins and blockages, so no wire moves and

@@ -53,6 +53,50 @@ estimate_parasitics -global_routing
 puts [format "Global routing: %d delay buffers taken off leaves within %.0f ps of the latest (%.1f ps)" \
   [llength $top_buffers] $top_window $top_latest]
 
+# Upsize the clock drivers whose register clock pins see the most slew
+# Sign-off allows 60 ps of clock slew at TT. The clock-gate clones of the tree stage drive their registers
+# without a leaf buffer, and on run closure-09 two of them (ICGx4, 17 and 22 loads) read 61.5 and 60.6 ps at
+# TT once routed, 76.1 and 78.1 ps at SS, while release 1.4 read 57.1 ps on the same net. A driver whose
+# clock pins read over 65 ps at SS on the global routes takes the next size up, and the legalization and
+# incremental routing below make room for it. The placement estimates read the first of those nets at
+# 57.3 ps, so the global routes may read it below the routed figure too.
+set top_slew_limit 65.0
+set top_upsize { ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL }
+array unset top_slew
+array unset top_driver
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if { ![string is double -strict $slew] || $slew <= $top_slew_limit } {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if { $driver == "" } {
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  set name [get_full_name $cell]
+  set top_driver($name) $cell
+  set top_slew($name) [expr { [info exists top_slew($name)] ? max($top_slew($name), $slew) : $slew }]
+}
+set top_upsized 0
+global_route -start_incremental
+foreach name [lsort [array names top_slew]] {
+  set master [get_property $top_driver($name) ref_name]
+  if { ![dict exists $top_upsize $master] } {
+    puts [format "Global routing: clock driver %s (%s) at %.1f ps has no larger size" $name $master $top_slew($name)]
+    continue
+  }
+  replace_cell $top_driver($name) [dict get $top_upsize $master]
+  puts [format "Global routing: clock driver %s at %.1f ps from %s to %s" $name $top_slew($name) $master \
+    [dict get $top_upsize $master]]
+  incr top_upsized
+}
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_drivers.rpt
+estimate_parasitics -global_routing
+puts [format "Global routing: %d clock drivers upsized for slew over %.0f ps at SS" $top_upsized $top_slew_limit]
+
 # Repair again, setup and hold, then slew
 # The slew repair of the stage comes before its setup and hold repair, which resizes and buffers after
 # it. On release 1.3's global routes net13754 then read 289 ps at the slow corner against the 224 ps that

@@ -39,24 +39,30 @@ buffer taken off the latest clock leaves on the global routes (`runs/closure-04.
 
 **The flow on `main` is newer than release 1.4 and is not released.** Commit c01d639 routes the clock
 trunks alone before the rest, with guides on M6 and M7 over their pins and guides below M6 at the pins only
-(`runs/closure-06.rst`). One `make signoff` of that flow (run closure-07, `runs/closure-07.rst`, from global
-routing on, on a build folder whose earlier stages had the same inputs) cut the stray trunk wire from 65 nets
-and 285.1 um to 34 nets and 40.5 um, but sign-off failed on one hold path: -0.528 ps at FF from `scan_in[5]`
-to `u_rate_recovery.bank[199]/SI`, whose two buffers are RVT already, so the ECO had no move left. Run
-closure-07 ended with SIGNOFF FAIL on that check alone; the miss now stands in `signoff/pending`, which no
-run has read since. The hand-off stays release 1.4.
+(`runs/closure-06.rst`). Three `make signoff` runs of that flow followed, each from global routing on, on a
+build folder whose earlier stages had the same inputs. Run closure-07 (`runs/closure-07.rst`) cut the stray
+trunk wire from 65 nets and 285.1 um to 34 nets and 40.5 um but missed hold by 0.528 ps at FF on a scan
+input. Run closure-08 (`runs/closure-08.rst`) gave the input ports 10 ps of extra hold margin on the global
+routes and missed by 0.675 ps on another scan input, which showed the cause: the global-route stage timed
+the ports from the clock tree stage's reference register, about 16 ps later than sign-off's mean clock
+arrival. Run closure-09 (`runs/closure-09.rst`, commit 4acb792) reads the constraints again in that stage
+and met hold (+2.25 ps at FF) and setup (+3.0 ps at SS), but failed sign-off on clock slew: 61.5 ps at TT
+against 60 ps, at 7 pins of two clock-gate clones that drive their registers without a leaf buffer (release
+1.4 read 57.1 ps on the same net). Commit bb0f4dd upsizes such clock drivers on the global routes; no run
+has built it yet. The hand-off stays release 1.4.
 
-Every figure below comes from run release-1.4 unless its source says otherwise; the rows for the clock
-trunk layers and hold also give run closure-07. Commits after 35c8a6c change documents, records and the
-detailed-routing step (c01d639).
+Every figure below comes from run release-1.4 unless its source says otherwise; the rows for hold, clock
+slew and the clock trunk layers also give run closure-09, the latest full run of the flow on `main`.
+Commits after 35c8a6c change documents, records, the detailed-routing step (c01d639) and the global-route
+step (4026bd2, 4acb792, bb0f4dd).
 
 | target | requirement | measured | source |
 |---|---|---|---|
 | core clock | 800 MHz at SS, 0.63 V, 100 C | +2.1 ps WNS at SS in `func` (met), worst `u_polar.active[2]` to `u_polar.stage8[0][1]`; -35.3 ps on 21 endpoints before the ECO stage; `shift` meets setup | release-1.4 |
-| hold | met at SS and FF | +1.4 ps at FF and +7.0 ps at SS, in both modes (met); the flow on `main` gives -0.528 ps at FF on 1 endpoint (missed) | release-1.4; closure-07 |
+| hold | met at SS and FF | +1.4 ps at FF and +7.0 ps at SS, in both modes (met); the flow on `main`: +2.25 ps at FF, +16.4 ps at SS (met) | release-1.4; closure-09 |
 | core clock insertion delay | at most 350 ps | 272.8 ps SS, 184.5 ps FF by the project script on the final database with its SPEF | release-1.4 |
 | core clock skew | at most 80 ps | 75.8 ps SS, 49.9 ps FF (met): registers 204.6 to 272.8 ps, memories 197.0 to 233.5 ps at SS | release-1.4 |
-| clock port skew, slew | signoff's bars | clk_core port skew 34.0 ps at SS against 62.5 ps; clock slew 57.1 ps against 60 ps at TT; clk_iq and clk_apb pass | release-1.4 |
+| clock port skew, slew | signoff's bars | clk_core port skew 34.0 ps at SS against 62.5 ps; clock slew 57.1 ps against 60 ps at TT; clk_iq and clk_apb pass; the flow on `main`: clock slew 61.5 ps at 7 pins (failing) | release-1.4; closure-09 |
 | data slew | signoff's bars | no pin over 320 ps: worst 285.6 ps at SS, 304.9 ps at FF; capacitance passes; release 1.3 failed at 10 pins of one net | release-1.4 |
 | polar code word, N = 1,024 | at most 5,120 cycles | 4,928 at the ports | bench run `workload` (release-1.4's bench check) |
 | standard code words | decoded | 25 code words (9 from sionna, 1 segmented, 5 hand-derived polar with parity-check bits, 10 hand-derived (32, O)) decoded by the model and by bench run `standard_codes` | `runs/rtl-freeze.rst` |
@@ -68,7 +74,7 @@ detailed-routing step (c01d639).
 | DRC | no class of error beyond a stock block's | clean: 0 violations of the 258 rules run, beside the markers of the rules that stock blocks break too | release-1.4 |
 | reserved M6 and M7 tracks | empty | 0 of 3,719,493 routed boxes in a reserved group | rules report, release-1.4 |
 | padding | one site each side | 0 of 30,186 padded cells without a free site | rules report, release-1.4 |
-| clock trunk layers | M6 and M7 only | 65 of 943 trunk nets with 285.1 um off M6 and M7 (failing); the flow on `main` 34 nets with 40.5 um (failing) | rules report, release-1.4; closure-07 |
+| clock trunk layers | M6 and M7 only | 65 of 943 trunk nets with 285.1 um off M6 and M7 (failing); the flow on `main` 34 nets with 40.5 um (failing) | rules report, release-1.4; closure-09 |
 | SLVT share | at most 35% of cells | 15.34% of the cells | checks on release-1.4 |
 | scan | 16 chains balanced within one flop, two domain changes | 16 chains of 758 to 759 flops over 12,132 flops, two domain changes through lockup latches; shift simulation passes through every chain | checks on release-1.4 |
 | global routing | no overflow | 0 overflow | release-1.4 |
@@ -128,13 +134,11 @@ Open (each also stands in `signoff/pending`), with the attempts behind each:
   rise on M5 past it, pins beside an M5 power strap, and a few short M5 dips in M6 runs. The guides cannot
   part the short nets, since the router widens a guide to whole routing cells. Until this is clean the
   block is not done, although release 1.4 passes sign-off.
-- Hold with the flow on `main`: -0.528 ps at FF in `func` and `shift`, `scan_in[5]` to
-  `u_rate_recovery.bank[199]/SI` (run closure-07). The path's two buffers are RVT already, and the capture
-  flop at RVT or SLVT reads -1.03 or -1.66 ps, so the threshold-voltage ECO cannot mend it; the routed clock
-  wiring moved hold at FF from +7.7 ps on the global routes to -3.0 ps before the ECO. A 15 ps hold margin
-  in the global-route stage's second repair was stopped before routing: it buffered 2,739 endpoints one by
-  one (2,296 buffers after 2,560 iterations) and is not in the flow (`runs/closure-07.rst`). A fix on the one
-  path (a delay cell on `scan_in[5]`'s net before detailed routing) is the next attempt.
+- Clock slew with the flow on `main`: 61.5 ps at TT against 60 ps, at 7 register clock pins behind two
+  clock-gate clones, `_173449__clone5` and `u_polar.u_gate_result.u_icg_clone9` (run closure-09). The clock
+  gates are SLVT already, so the threshold-voltage ECO has no move, and the next size up is one site wider.
+  Commit bb0f4dd upsizes every clock gate and leaf buffer whose clock pins read over 65 ps at SS on the
+  global routes; it has not been run.
 - The cell count is above the requirement's estimate of 50,000 placed instances. `PE_PER_PATH` = 2 would
   save only 4.5% and miss the cycle requirement, so 4 stays (`runs/synth-01.rst`).
 - Not traced: the IQ clock's latency on the global routes rose by about 44 ps between scratch runs s6 and s7

@@ -72,7 +72,10 @@ clock cells. The tree stage balanced as before (881 delay buffers against 899, l
 345.5 ps, clk_core skew 77.5 ps SS and 55.4 ps FF on its estimates), but on the global routes the skew
 rose to 80.1 ps SS and 63.4 ps FF, against 72.5 and 47.2 ps in the flow, and only 3 late leaves lost a
 buffer, against 23. The hops add wire and vias to M6 on each chain net, which the tree stage's M5 estimate
-does not see. Its detailed routing and rules report are in ``runs/runs.csv`` under cts-z2.
+does not see. Routed in full (0 violations, 848,719 um), its database read worse in the rules report:
+56 trunk nets with 145.6 um off M6 and M7, against 34 nets and 40.5 um, since the router still joined many
+3 um hops on M2 to M5 (``clknet_1_0_0_clk_core_regs`` 4.43 um on M3, ``_090008_`` 2.84 um on M3). The
+branch was dropped; its ECO and later stages were not run.
 
 Not done
 --------

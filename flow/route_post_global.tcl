@@ -94,6 +94,12 @@ foreach name [lsort [array names top_slew]] {
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_drivers.rpt
+
+# Estimate on placement first, then on the global routes
+# A cell swap outside the resizer leaves its nets marked in the parasitics estimator, and only a placement
+# estimate clears them; the repair below stopped on them with EST-0104 when the global-route estimate
+# came alone (run closure-10).
+estimate_parasitics -placement
 estimate_parasitics -global_routing
 puts [format "Global routing: %d clock drivers upsized for slew over %.0f ps at SS" $top_upsized $top_slew_limit]
 

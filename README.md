@@ -48,13 +48,14 @@ the ports from the clock tree stage's reference register, about 16 ps later than
 arrival. Run closure-09 (`runs/closure-09.rst`, commit 4acb792) reads the constraints again in that stage
 and met hold (+2.25 ps at FF) and setup (+3.0 ps at SS), but failed sign-off on clock slew: 61.5 ps at TT
 against 60 ps, at 7 pins of two clock-gate clones that drive their registers without a leaf buffer (release
-1.4 read 57.1 ps on the same net). Commit bb0f4dd upsizes such clock drivers on the global routes; no run
-has built it yet. The hand-off stays release 1.4.
+1.4 read 57.1 ps on the same net). Commit bb0f4dd upsizes such clock drivers on the global routes; its first
+run stopped in that stage with EST-0104, which commit bbea39c mends, and no run has finished it yet. The
+hand-off stays release 1.4.
 
 Every figure below comes from run release-1.4 unless its source says otherwise; the rows for hold, clock
 slew and the clock trunk layers also give run closure-09, the latest full run of the flow on `main`.
 Commits after 35c8a6c change documents, records, the detailed-routing step (c01d639) and the global-route
-step (4026bd2, 4acb792, bb0f4dd).
+step (4026bd2, 4acb792, bb0f4dd, bbea39c).
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -138,7 +139,7 @@ Open (each also stands in `signoff/pending`), with the attempts behind each:
   clock-gate clones, `_173449__clone5` and `u_polar.u_gate_result.u_icg_clone9` (run closure-09). The clock
   gates are SLVT already, so the threshold-voltage ECO has no move, and the next size up is one site wider.
   Commit bb0f4dd upsizes every clock gate and leaf buffer whose clock pins read over 65 ps at SS on the
-  global routes; it has not been run.
+  global routes (with commit bbea39c); no run has finished it yet.
 - The cell count is above the requirement's estimate of 50,000 placed instances. `PE_PER_PATH` = 2 would
   save only 4.5% and miss the cycle requirement, so 4 stays (`runs/synth-01.rst`).
 - Not traced: the IQ clock's latency on the global routes rose by about 44 ps between scratch runs s6 and s7

@@ -43,3 +43,4 @@ cts-z1,8f3bab7,"scratch: clock-tree stage with each delay chain laid straight fr
 closure-09,4acb792,make signoff on a clean clone (global routing to sign-off; synthesis to clock tree and the placement report kept from closure-07's build folder with the same inputs; clone moved to 3392831 (records and pending list) before the sign-off run),0.0030,0.0,0.00225,0,0,,,"SIGNOFF FAIL on clocks only: clock slew 61.5 ps at TT at 7 pins behind two ICGx4 clock-gate clones (at most 60); hold met (+2.25 ps FF, +16.4 ps SS) with the constraints read again on the global routes and 15 ps of extra port hold margin (498 hold buffers in the second repair); setup +3.0 ps SS after 19 ECO swaps (-14.5 ps before); detailed routing 0 violations, 847,000 um; clock tree 76.5 ps SS / 51.8 ps FF skew; rules report 34 of 943 trunk nets 40.5 um off M6/M7; final report hold agrees with sign-off; not a release"
 cts-z2,f84fdfc,"scratch: clock tree with each balancing chain laid back and forth over one 3 um hop from its driver (branch, not in the flow), then global and detailed routing with the flow of 4acb792",,,,0,0,,,"tree stage as the flow (881 delay buffers, clk_core skew 77.5 ps SS on estimates); global routes: clk_core skew 80.1 ps SS / 63.4 ps FF (flow: 72.5 / 47.2), setup +21.6 ps, hold +8.7 ps; detailed routing 0 violations, 848,719 um; rules report on the routed database 56 of 945 trunk nets 145.6 um off M6/M7 (flow: 34 nets 40.5 um); dropped"
 closure-10a,bb0f4dd,make signoff on a clean clone (global routing on; earlier stages kept from closure-09's build folder),,,,,,,,"stopped in the global-route stage: 13 clock gates upsized (ICGx4 to ICGx5, 65.0 to 73.0 ps at SS on the global routes), then the second repair stopped with EST-0104 (inconsistent parasitics state) on the swapped cells' nets; a scratch session on closure-09's global routes repeated the error and passed with a placement estimate before the global-route one (commit bbea39c)"
+release-1.5,84aa3d9,make signoff on a clean clone (global routing to sign-off; synthesis to clock tree and the placement report kept from closure-09's build folder with the same inputs; clone moved from bbea39c to 84aa3d9 (README, run table, pending list) before the sign-off run),0.0047,0.0,0.0020,0,0,13913.6,101429,"SIGNOFF PASS (27 checks), begun as closure-10; 13 clock gates upsized on the global routes: clock slew 50.4 ps TT (closure-09: 61.5); hold +2.0 ps FF, +16.9 ps SS; setup +4.7 ps SS after 57 ECO swaps (-9.4 ps before); clk_core port skew 31.8 ps; clock tree 76.3 ps SS / 53.6 ps FF skew, insertion 267.0 ps; rules report fails: 34 of 943 trunk nets 40.1 um off M6/M7; views read back; 1 h 56 min"

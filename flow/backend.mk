@@ -16,7 +16,7 @@ CTS_INPUTS = $(FLOW_STAMPS)/place flow/config.mk <(sed '/^\# Routing/,$$d' flow/
   scripts/check_clock_pins.tcl
 GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts <(sed '/^\# Final report/,$$d' flow/config_backend.mk) \
   flow/route_pre_global.tcl flow/route_post_global.tcl
-ROUTE_INPUTS = $(FLOW_STAMPS)/global-route flow/route_pre_detail.tcl scripts/product_rules.tcl \
+ROUTE_INPUTS = $(FLOW_STAMPS)/global-route flow/route_trunks.tcl flow/route_pre_detail.tcl scripts/product_rules.tcl \
   <(echo detailed routing threads $(ROUTE_CORES))
 ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco_extract.tcl flow/eco.tcl constraints/*.sdc /opt/signoff/sdc.tcl \
   <(sed '/^\# Final report/,$$d' flow/config_backend.mk) <(echo eco threads $(FLOW_CORES))
@@ -53,9 +53,20 @@ global-route: cts
 	  $(ORFS_BACKEND) do-5_1_grt && \
 	  $(call stage_report,5_1_grt,global_routing))
 
+# The clock trunks are routed first, in a session of their own, and detailed routing starts from that
+# database: it reads the global routes from its results folder, so it is given a folder that holds the
+# trunk database under the global-route name.
+TRUNK_RESULTS = $(FLOW_RESULTS)/trunks
+
 route: global-route
 	$(call flow_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,\
-	  $(ORFS_BACKEND) NUM_CORES=$(ROUTE_CORES) do-5_2_route && \
+	  rm -rf $(TRUNK_RESULTS) && mkdir -p $(TRUNK_RESULTS) && \
+	  $(ORFS_BACKEND) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/route_trunks.tcl \
+	    RUN_LOG_NAME_STEM=5_2_route_trunks TRUNK_DB=$(TRUNK_RESULTS)/5_1_grt.odb && \
+	  grep -q "^Trunk routing: done" $(FLOW_LOGS)/5_2_route_trunks.log && \
+	  cp $(FLOW_RESULTS)/5_1_grt.sdc $(TRUNK_RESULTS)/5_1_grt.sdc && \
+	  $(ORFS_BACKEND) NUM_CORES=$(ROUTE_CORES) RESULTS_DIR=$(TRUNK_RESULTS) do-5_2_route && \
+	  mv $(TRUNK_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route.odb && \
 	  cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb && \
 	  $(ORFS_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc)
 

@@ -490,13 +490,23 @@ global routing, every clk_core leaf that arrives within 12 ps of the latest on t
 last buffer of its balancing chain, through the resizer, and the stage then repairs again
 (``runs/closure-04.rst``).
 
-Before detailed routing, each clock trunk net loses the guides of the global router: it keeps guides on M1
-to M5 over its pins only, and gets one guide on each of M6 and M7 over the box of its pins grown by two
-global routing cells. A reserved group (0.608 um in every 3.2 um) is wider than a routing cell (0.57 um), so
-a trunk guide one cell wide could lie wholly in a group, and the router ran beside it on M4 or M5
-(``runs/closure-05.rst``). The trunk nets are then routed alone, with every other signal net held back, and
-the full detailed routing routes the rest round them (``runs/closure-06.rst``). The trunks keep double
-spacing on M6 and M7 at minimum width.
+Before detailed routing, the clock trunk nets are routed alone, in a session of their own, and detailed
+routing then takes them as routed and routes the rest round them (``runs/closure-06.rst``,
+``runs/closure-11.rst``). Each trunk net loses the guides of the global router: it keeps guides on M1 to M5
+over its pins only, and gets one guide on each of M6 and M7 over the box of its pins grown by two global
+routing cells. A reserved group (0.608 um in every 3.2 um) is wider than a routing cell (0.57 um), so a trunk
+guide one cell wide could lie wholly in a group, and the router ran beside it on M4 or M5
+(``runs/closure-05.rst``). While the trunks are routed, M2 to M5 are blocked outside a window round each
+trunk pin: the pin's box grown by 0.3 um along the layer's routing direction and 0.5 um across it. Two
+windows on a layer then meet along its direction only where two pins lie within 0.6 um, so a trunk cannot
+join two pins below M6, and the wider reach across leaves room for the via stack beside the M5 power straps
+and under the reserved groups. The blockages are lifted before the database is written. The detailed router
+reads a block's blockages once a session, at its first call, which is why the trunk pass has a session of
+its own. The windows are common to every trunk net, while the rule allows a net below M6 only near its own
+pins, so a few trunk nets still join two pins through another net's window. A second session finds those
+nets, removes their wires, blocks M2 to M5 round each of them outside its own windows, and routes them again
+alone; on the same global routes it took the stray nets from 10 to 1 (``runs/closure-11.rst``). The trunks
+keep double spacing on M6 and M7 at minimum width.
 
 The product manufacturability rules are generated from the installed kit at build time by one script, and
 only tighten it:

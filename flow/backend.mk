@@ -16,7 +16,8 @@ CTS_INPUTS = $(FLOW_STAMPS)/place flow/config.mk <(sed '/^\# Routing/,$$d' flow/
   scripts/check_clock_pins.tcl
 GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts <(sed '/^\# Final report/,$$d' flow/config_backend.mk) \
   flow/route_pre_global.tcl flow/route_post_global.tcl
-ROUTE_INPUTS = $(FLOW_STAMPS)/global-route flow/route_trunks.tcl flow/route_pre_detail.tcl scripts/product_rules.tcl \
+ROUTE_INPUTS = $(FLOW_STAMPS)/global-route flow/route_trunks.tcl flow/route_trunk_strays.tcl \
+  flow/route_pre_detail.tcl scripts/product_rules.tcl \
   <(echo detailed routing threads $(ROUTE_CORES))
 ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco_extract.tcl flow/eco.tcl constraints/*.sdc /opt/signoff/sdc.tcl \
   <(sed '/^\# Final report/,$$d' flow/config_backend.mk) <(echo eco threads $(FLOW_CORES))
@@ -65,6 +66,10 @@ route: global-route
 	    RUN_LOG_NAME_STEM=5_2_route_trunks TRUNK_DB=$(TRUNK_RESULTS)/5_1_grt.odb && \
 	  grep -q "^Trunk routing: done" $(FLOW_LOGS)/5_2_route_trunks.log && \
 	  cp $(FLOW_RESULTS)/5_1_grt.sdc $(TRUNK_RESULTS)/5_1_grt.sdc && \
+	  $(ORFS_BACKEND) NUM_CORES=$(ROUTE_CORES) RESULTS_DIR=$(TRUNK_RESULTS) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/route_trunk_strays.tcl RUN_LOG_NAME_STEM=5_2_route_trunk_strays \
+	    TRUNK_DB=$(TRUNK_RESULTS)/5_1_grt.odb && \
+	  grep -q "^Trunk strays: done" $(FLOW_LOGS)/5_2_route_trunk_strays.log && \
 	  $(ORFS_BACKEND) NUM_CORES=$(ROUTE_CORES) RESULTS_DIR=$(TRUNK_RESULTS) do-5_2_route && \
 	  mv $(TRUNK_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route.odb && \
 	  cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb && \

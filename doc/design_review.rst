@@ -63,7 +63,8 @@ has not passed yet is listed as open in the README.
        SS), after the threshold-voltage ECO, and on release 1.4 (run release-1.4) too (+1.4 ps at FF).
        Runs closure-07 and closure-08 missed hold by 0.5 to 0.7 ps at FF from scan input ports, timed from
        the tree stage's port reference; on release 1.5 (run release-1.5), with the ports timed on the
-       global routes as sign-off times them, hold is met (+2.0 ps at FF, +16.9 ps at SS).
+       global routes as sign-off times them, hold is met (+2.0 ps at FF, +16.9 ps at SS), and on release 1.6
+       (run release-1.6) too (+2.1 ps at FF, +17.2 ps at SS).
    * - DR-4
      - serious
      - A reset of one domain loses traffic that was accepted. A descriptor written while the core is in
@@ -156,7 +157,8 @@ has not passed yet is listed as open in the README.
        reserved group (run release-1.1), as on release 1.2, 0 of 3,722,189 boxes (run release-1.2), and on
        release 1.3, 0 of 3,723,688 boxes, with ``ir`` at the same figures (run release-1.3), and on release
        1.4, 0 of 3,719,493 boxes (run release-1.4), and on release 1.5, 0 of 3,600,918 boxes, with ``ir``
-       at the same figures (run release-1.5).
+       at the same figures (run release-1.5), and on release 1.6, 0 of 3,606,744 boxes, with ``ir`` at
+       the same figures (run release-1.6).
    * - DR-13
      - serious
      - The rate-matching frozen set was given as the punctured or shortened positions only. With puncturing,

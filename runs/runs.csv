@@ -44,3 +44,7 @@ closure-09,4acb792,make signoff on a clean clone (global routing to sign-off; sy
 cts-z2,f84fdfc,"scratch: clock tree with each balancing chain laid back and forth over one 3 um hop from its driver (branch, not in the flow), then global and detailed routing with the flow of 4acb792",,,,0,0,,,"tree stage as the flow (881 delay buffers, clk_core skew 77.5 ps SS on estimates); global routes: clk_core skew 80.1 ps SS / 63.4 ps FF (flow: 72.5 / 47.2), setup +21.6 ps, hold +8.7 ps; detailed routing 0 violations, 848,719 um; rules report on the routed database 56 of 945 trunk nets 145.6 um off M6/M7 (flow: 34 nets 40.5 um); dropped"
 closure-10a,bb0f4dd,make signoff on a clean clone (global routing on; earlier stages kept from closure-09's build folder),,,,,,,,"stopped in the global-route stage: 13 clock gates upsized (ICGx4 to ICGx5, 65.0 to 73.0 ps at SS on the global routes), then the second repair stopped with EST-0104 (inconsistent parasitics state) on the swapped cells' nets; a scratch session on closure-09's global routes repeated the error and passed with a placement estimate before the global-route one (commit bbea39c)"
 release-1.5,84aa3d9,make signoff on a clean clone (global routing to sign-off; synthesis to clock tree and the placement report kept from closure-09's build folder with the same inputs; clone moved from bbea39c to 84aa3d9 (README, run table, pending list) before the sign-off run),0.0047,0.0,0.0020,0,0,13913.6,101429,"SIGNOFF PASS (27 checks), begun as closure-10; 13 clock gates upsized on the global routes: clock slew 50.4 ps TT (closure-09: 61.5); hold +2.0 ps FF, +16.9 ps SS; setup +4.7 ps SS after 57 ECO swaps (-9.4 ps before); clk_core port skew 31.8 ps; clock tree 76.3 ps SS / 53.6 ps FF skew, insertion 267.0 ps; rules report fails: 34 of 943 trunk nets 40.1 um off M6/M7; views read back; 1 h 56 min"
+closure-11-scratch,768d5d3,"scratch: the trunk pass alone on release 1.5's global routes with blockages on M2 to M5 outside windows round the trunk pins, several window sizes (runs/closure-11.rst)",,,,,,,,"blockages made after the router's first call in a session are ignored (33 nets, 38.8 um as without); made before it: 0.5 um windows 20 nets 22.8 um, 0.3 um 13 nets 14.0 um, 0.3 along and 0.5 across 10 nets 10.5 um (taken into the flow), 0.15 along 5 nets 4.8 um with 45 violations against real shapes"
+closure-11,768d5d3,make signoff on a clean clone from an empty build folder,0.0021,0.0,0.00216,0,0,,101429,"SIGNOFF PASS (27 checks), not a release; trunk session in a session of its own with M2 to M5 blocked outside the trunk pin windows; rules report fails: 11 of 943 trunk nets 11.0 um off M6/M7 (release 1.5: 34, 40.1 um); detailed routing 0 violations, 847,015 um; ECO 58 swaps; clock tree 76.6 ps SS / 53.1 ps FF skew; 2 h 54 min"
+closure-11-strays,061d789,"scratch: the second trunk session (flow/route_trunk_strays.tcl) on closure-11's trunk database, 4 threads",,,,,,,,"10 stray trunk nets 10.5 um to 1 net 1.4 um; 900 violations left, 3 against real shapes (the same as before it); run twice with the same figures"
+release-1.6,061d789,make signoff on a clean clone from an empty build folder,0.0021,0.0,0.00215,0,0,,101429,"SIGNOFF PASS (27 checks); both trunk sessions in the route stage; rules report fails: 2 of 943 trunk nets 1.9 um off M6/M7; setup +2.1 ps SS after 69 ECO swaps (-16.8 ps before); hold +2.1 ps FF, +17.2 ps SS; clock slew 50.75 ps TT; clk_core port skew 31.9 ps; clock tree 76.7 ps SS / 53.0 ps FF skew, insertion 267.7 ps; views read back; .ci/run passed on the same commit (1,578 s); 2 h 56 min"

@@ -11,69 +11,67 @@ ASAP7 at 800 MHz, with 18 SRAM macros.
 
 ![Routed design](runs/routed.png)
 
-The picture is the final database of release 1.5 (run release-1.5), drawn from its GDS by the script of
+The picture is the final database of release 1.6 (run release-1.6), drawn from its GDS by the script of
 `make routed-image`: M1 to M7 only (M2 light blue, M3 green, M4 orange, M5 red, M6 blue, M7 purple), with the
 memories as white blocks and the IQ band's M6 wires along the south edge, over the south memory row. The
-placed picture `runs/placed.png` is the same placement (releases 1.1 to 1.5 share it byte for byte).
+placed picture `runs/placed.png` is the same placement (releases 1.1 to 1.6 share it byte for byte).
 
 ## Status
 
-**Release 1.5 is built and tagged `v1.5` on commit 84aa3d9, and `signoff` passes on it: SIGNOFF PASS, 27
-checks passed.** `make signoff` on a clean clone (run release-1.5, `runs/release-1.5.rst`, 1 h 56 min)
-built every stage from global routing to GDS, the ECO, the views, the rules report and the project checks.
-The block is still not done by the requirements' bar, which also asks for a clean rules report: the clock
-trunk rule fails, with 34 trunk nets leaving M6 and M7 for 40.1 um, so `make signoff` exits with an error.
-Every other rule, every project check and the views read-back pass. Synthesis to the clock tree and the
-placement report were kept from an earlier build folder whose stages had the same inputs, and the clone
-moved from commit bbea39c to 84aa3d9 (README, run table and pending list only) before the sign-off run; the
-record says how. `signoff run --release` was not run, since the pending list holds the rules report.
+**Release 1.6 is built and tagged `v1.6` on commit 061d789, and `signoff` passes on it: SIGNOFF PASS, 27
+checks passed.** `make signoff` on a clean clone of 061d789 from an empty build folder (run release-1.6,
+`runs/release-1.6.rst`, 2 h 57 min) built every stage from synthesis to GDS, the ECO, the views, the rules
+report and the project checks. The block is still not done by the requirements' bar, which also asks for a
+clean rules report: the clock trunk rule fails, with 2 trunk nets leaving M6 and M7 for 1.9 um (release 1.5:
+34 nets, 40.1 um), so `make signoff` exits with an error. Every other rule, every project check and the views
+read-back pass. `signoff run --release` was not run, since the pending list holds the rules report.
 
-Release 1.5 routes the clock trunks alone before the rest, with guides on M6 and M7 over their pins
-(`runs/closure-06.rst`, `runs/closure-07.rst`), which took the stray trunk wire from 65 nets and 285.1 um
-to 34 nets and 40.1 um. Its global-route stage reads the constraints again before the second repair, so that
-the input ports are timed from the mean clock arrival as sign-off times them, and gives the port paths 15 ps
-of extra hold margin: runs closure-07 and closure-08 missed hold by 0.528 and 0.675 ps on scan inputs that
-the stage had timed from the tree stage's reference, about 16 ps later than sign-off's
-(`runs/closure-08.rst`). The same stage upsizes the clock gates whose registers see the most clock slew, after
-run closure-09 failed sign-off on 61.5 ps of clock slew at TT behind two clock-gate clones
-(`runs/closure-09.rst`); release 1.5 reads 50.4 ps.
+Release 1.6 routes the clock trunks in two sessions of their own before the rest (`runs/closure-11.rst`).
+The first blocks M2 to M5 outside a window round each trunk pin; the detailed router reads a session's
+blockages only at its first call, which is why earlier trunk passes inside the detailed-routing session
+could not use them. The windows are common to all trunk nets, so the second session takes the nets that
+still joined pins through another net's window and reroutes them with M2 to M5 blocked outside their own
+windows. The stray trunk wire went from 34 nets and 40.1 um (release 1.5) to 11 nets and 11.0 um with the
+first session (run closure-11, commit 768d5d3) and to 2 nets and 1.9 um with both.
 
-Releases 1.0 (tag `v1.0`, commit ce47577) to 1.4 (`v1.4`, 35c8a6c) stay available; 1.1 (`v1.1`, 544dea4),
-1.2 (`v1.2`, 43053ff) and 1.3 (`v1.3`, eea7ac2) lie between. Release 1.4 also passed sign-off, with 65 stray
-trunk nets. Against release 1.2, the later releases closed setup (-19.2 to +4.7 ps), hold (-3.4 to +2.0 ps at
-FF), clk_core port skew (74.0 to 31.8 ps), clock slew (95.5 to 50.4 ps), data slew and the core clock skew
-(130.8 to 76.3 ps), through an ECO stage that swaps threshold voltages on the routed database, a clock-gate
-clone for registers that the sides step moved far, and one balancing buffer taken off the latest clock
-leaves on the global routes (`runs/closure-04.rst`).
+Releases 1.0 (tag `v1.0`, commit ce47577) to 1.5 (`v1.5`, 84aa3d9) stay available; 1.1 (`v1.1`, 544dea4),
+1.2 (`v1.2`, 43053ff), 1.3 (`v1.3`, eea7ac2) and 1.4 (`v1.4`, 35c8a6c) lie between. Releases 1.4 and 1.5
+also passed sign-off, with 65 and 34 stray trunk nets. Against release 1.2, the later releases closed setup
+(-19.2 to +2.1 ps), hold (-3.4 to +2.1 ps at FF), clk_core port skew (74.0 to 31.9 ps), clock slew (95.5 to
+50.75 ps), data slew and the core clock skew (130.8 to 76.7 ps), through an ECO stage that swaps threshold
+voltages on the routed database, a clock-gate clone for registers that the sides step moved far, one
+balancing buffer taken off the latest clock leaves on the global routes (`runs/closure-04.rst`), the input
+ports timed on the global routes as sign-off times them (`runs/closure-08.rst`) and clock gates upsized where
+their registers see the most clock slew (`runs/closure-09.rst`).
 
-Every figure below comes from run release-1.5 unless its source says otherwise. Commits after 84aa3d9
+Every figure below comes from run release-1.6 unless its source says otherwise. Commits after 061d789
 change documents and records only.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock | 800 MHz at SS, 0.63 V, 100 C | +4.7 ps WNS at SS in `func` (met), worst `u_polar.u_llr_mem_5` read data to `u_polar.stage4[2][30]`; -9.4 ps on 1 endpoint before the ECO stage; `shift` meets setup | release-1.5 |
-| hold | met at SS and FF | +2.0 ps at FF and +16.9 ps at SS, in both modes (met) | release-1.5 |
-| core clock insertion delay | at most 350 ps | 267.0 ps SS, 183.4 ps FF by the project script on the final database with its SPEF | release-1.5 |
-| core clock skew | at most 80 ps | 76.3 ps SS, 53.6 ps FF (met): registers 198.5 to 267.0 ps, memories 190.7 to 224.3 ps at SS | release-1.5 |
-| clock port skew, slew | signoff's bars | clk_core port skew 31.8 ps at SS against 62.5 ps; clock slew 50.4 ps against 60 ps at TT; clk_iq and clk_apb pass; run closure-09 failed at 61.5 ps before the clock gates were upsized | release-1.5 |
-| data slew | signoff's bars | no pin over 320 ps: worst 278.6 ps at SS, 289.8 ps at FF; capacitance passes | release-1.5 |
-| polar code word, N = 1,024 | at most 5,120 cycles | 4,928 at the ports | bench run `workload` (release-1.5's bench check) |
+| core clock | 800 MHz at SS, 0.63 V, 100 C | +2.1 ps WNS at SS in `func` (met), worst `u_polar.active[3]` to `u_polar.stage4[4][1]`; -16.8 ps on 8 endpoints before the ECO stage; `shift` meets setup | release-1.6 |
+| hold | met at SS and FF | +2.1 ps at FF and +17.2 ps at SS, in both modes (met) | release-1.6 |
+| core clock insertion delay | at most 350 ps | 267.7 ps SS, 183.2 ps FF by the project script on the final database with its SPEF | release-1.6 |
+| core clock skew | at most 80 ps | 76.7 ps SS, 53.0 ps FF (met): registers 198.7 to 267.7 ps, memories 191.0 to 224.3 ps at SS | release-1.6 |
+| clock port skew, slew | signoff's bars | clk_core port skew 31.9 ps at SS against 62.5 ps; clock slew 50.75 ps against 60 ps at TT; clk_iq and clk_apb pass; run closure-09 failed at 61.5 ps before the clock gates were upsized | release-1.6 |
+| data slew | signoff's bars | no pin over 320 ps: worst 282.9 ps at SS, 294.4 ps at FF; capacitance passes | release-1.6 |
+| polar code word, N = 1,024 | at most 5,120 cycles | 4,928 at the ports | bench run `workload` (release-1.6's bench check) |
 | standard code words | decoded | 25 code words (9 from sionna, 1 segmented, 5 hand-derived polar with parity-check bits, 10 hand-derived (32, O)) decoded by the model and by bench run `standard_codes` | `runs/rtl-freeze.rst` |
-| size | about 50,000 placed instances (estimate); 100,000 cells planned in the limits | 95,599 cells after synthesis, 101,429 standard cells and 18 memories placed (fill, decap and taps not counted) | release-1.5 |
-| outline | 2:1, 52% utilization at the floorplan | 2:1 274.86 x 137.43 um, 51.06% at the floorplan, 53.68% final | release-1.5 |
-| static IR drop | at most 3% per rail | 1.99% (14.0 mV) on VDD, 1.77% on VSS at TT with the workload's activity and 2 mW a memory | release-1.5 |
-| power | estimate | 123.3 mW at TT on the workload (memories at their stated figures only) | release-1.5 |
-| routing | clean | 0 opens, 0 shorts, 0 violations, 846,925 um of wire | release-1.5 |
-| DRC | no class of error beyond a stock block's | clean: 0 violations of the 258 rules run, beside the markers of the rules that stock blocks break too | release-1.5 |
-| reserved M6 and M7 tracks | empty | 0 of 3,600,918 routed boxes in a reserved group | rules report, release-1.5 |
-| padding | one site each side | 0 of 30,186 padded cells without a free site | rules report, release-1.5 |
-| clock trunk layers | M6 and M7 only | 34 of 943 trunk nets with 40.1 um off M6 and M7 (failing; release 1.4: 65 nets, 285.1 um) | rules report, release-1.5 |
-| SLVT share | at most 35% of cells | 15.18% of the cells | checks on release-1.5 |
-| scan | 16 chains balanced within one flop, two domain changes | 16 chains of 758 to 759 flops over 12,132 flops, two domain changes through lockup latches; shift simulation passes through every chain | checks on release-1.5 |
-| global routing | no overflow | 0 overflow | release-1.5 |
-| coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | release-1.5, CI |
-| mutants | 85% overall, 70% in control logic | 90% overall (27 of 30), 95% in control logic | release-1.5, CI |
-| final netlist matches the RTL | sign-off's `rtl` and `equiv` checks | pass | release-1.5 |
+| size | about 50,000 placed instances (estimate); 100,000 cells planned in the limits | 95,599 cells after synthesis, 101,429 standard cells and 18 memories placed (fill, decap and taps not counted) | release-1.6 |
+| outline | 2:1, 52% utilization at the floorplan | 2:1 274.86 x 137.43 um, 51.06% at the floorplan, 53.68% final | release-1.6 |
+| static IR drop | at most 3% per rail | 1.99% (14.0 mV) on VDD, 1.77% on VSS at TT with the workload's activity and 2 mW a memory | release-1.6 |
+| power | estimate | 123.3 mW at TT on the workload (memories at their stated figures only) | release-1.6 |
+| routing | clean | 0 opens, 0 shorts, 0 violations, 847,009 um of wire | release-1.6 |
+| DRC | no class of error beyond a stock block's | clean: 0 violations of the 258 rules run, beside the markers of the rules that stock blocks break too | release-1.6 |
+| reserved M6 and M7 tracks | empty | 0 of 3,606,744 routed boxes in a reserved group | rules report, release-1.6 |
+| padding | one site each side | 0 of 30,186 padded cells without a free site | rules report, release-1.6 |
+| clock trunk layers | M6 and M7 only | 2 of 943 trunk nets with 1.9 um off M6 and M7 (failing; release 1.5: 34 nets, 40.1 um; release 1.4: 65 nets, 285.1 um) | rules report, release-1.6 |
+| SLVT share | at most 35% of cells | 15.19% of the cells | checks on release-1.6 |
+| scan | 16 chains balanced within one flop, two domain changes | 16 chains of 758 to 759 flops over 12,132 flops, two domain changes through lockup latches; shift simulation passes through every chain | checks on release-1.6 |
+| global routing | no overflow | 0 overflow | release-1.6 |
+| coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | release-1.6, CI |
+| mutants | 85% overall, 70% in control logic | 90% overall (27 of 30), 95% in control logic | release-1.6, CI |
+| final netlist matches the RTL | sign-off's `rtl` and `equiv` checks | pass | release-1.6 |
 
 ## What is closed and what is open
 
@@ -94,17 +92,18 @@ Closed:
   reads them (`runs/synth-02.rst`), scan-flop swap, product rules, floorplan, memory and pin placement,
   power grid, global placement, scan stitching and resizing, with the early sign-off check and the
   floorplan check in CI.
-- Releases 1.0 to 1.5: each the final routed database, GDS and every hand-off view from one `make signoff`
-  on a clean clone (releases 1.2 to 1.5 on build folders whose earliest stages had the same inputs), the
-  views read back, routing, DRC, LVS by tracing, IR drop and power passing.
-- Sign-off: SIGNOFF PASS on release 1.5 (and on release 1.4), all 27 checks that apply.
-- Setup and hold at SS and FF in both modes (release-1.5): the ECO stage swaps cells between SLVT, LVT and
-  RVT on the extracted routed database, which moves no wire (`runs/closure-04.rst`); 57 swaps took setup
-  from -9.4 to +4.7 ps, and sign-off read the same figures. The global-route stage times the input ports
+- Releases 1.0 to 1.6: each the final routed database, GDS and every hand-off view from one `make signoff`
+  on a clean clone (release 1.6 and run closure-11 from an empty build folder; releases 1.2 to 1.5 on build
+  folders whose earliest stages had the same inputs), the views read back, routing, DRC, LVS by tracing, IR
+  drop and power passing.
+- Sign-off: SIGNOFF PASS on release 1.6 (and on releases 1.4 and 1.5), all 27 checks that apply.
+- Setup and hold at SS and FF in both modes (release-1.6): the ECO stage swaps cells between SLVT, LVT and
+  RVT on the extracted routed database, which moves no wire (`runs/closure-04.rst`); 69 swaps took setup
+  from -16.8 to +2.1 ps, and sign-off read the same figures. The global-route stage times the input ports
   from the mean clock arrival on its routes and gives their paths 15 ps of extra hold margin
   (`runs/closure-08.rst`, `runs/closure-09.rst`).
-- Core clock insertion delay and skew (267.0 ps, 76.3 ps SS), clk_core port skew and clock slew
-  (release-1.5): clock sinks and tree buffers that a memory cuts off move to their side
+- Core clock insertion delay and skew (267.7 ps, 76.7 ps SS), clk_core port skew and clock slew
+  (release-1.6): clock sinks and tree buffers that a memory cuts off move to their side
   (`runs/closure-03.rst`), far registers get a clock-gate clone of their own, the latest leaves lose a
   balancing buffer on the global routes (`runs/closure-04.rst`), and clock gates whose registers see over
   65 ps of slew at SS on the global routes take the next size (`runs/closure-09.rst`).
@@ -118,24 +117,26 @@ Closed:
 
 Open (each also stands in `signoff/pending`), with the attempts behind each:
 
-- Clock trunk layers, in the rules report: 34 of 943 trunk nets with 40.1 um off M6 and M7 in release 1.5
-  (65 nets, 285.1 um in release 1.4). Attempts: a double-width trunk rule (route-02),
+- Clock trunk layers, in the rules report: 2 of 943 trunk nets with 1.9 um off M6 and M7 in release 1.6
+  (34 nets, 40.1 um in release 1.5; 65 nets, 285.1 um in release 1.4). Attempts: a double-width trunk rule (route-02),
   trees on the ports' nets only at minimum width and double spacing (route-05), trunk guides lifted to M6
   and M7 (`runs/closure-02.rst`, `runs/closure-03.rst`: 1,271.1 to 245.3 um), trunk guides opened round the
   reserved groups (`runs/closure-05.rst`, `runs/closure-06.rst`: 82.9 um at best), and, in the flow since
   commit c01d639, guides on M6 and M7 over the pins with the trunks routed first (`runs/closure-06.rst`,
   `runs/closure-07.rst`), and two ways of keeping neighbouring clock cells apart, dropped (`runs/closure-08.rst`,
-  `runs/closure-09.rst`: runs cts-z1 and cts-z2, the second 56 nets and 145.6 um). What is left is what the trunk pass leaves on an empty floor: short trunk nets
-  between neighbouring clock cells (a clock gate to its first delay buffer, one delay buffer to the next)
-  joined on M2 or M3 in one piece of 1.0 to 1.7 um between two pins, pins under a reserved M6 group that
-  rise on M5 past it, pins beside an M5 power strap, and a few short M5 dips in M6 runs. The guides cannot
-  part the short nets, since the router widens a guide to whole routing cells. Until this is clean the
-  block is not done, although release 1.5 passes sign-off.
+  `runs/closure-09.rst`: runs cts-z1 and cts-z2, the second 56 nets and 145.6 um), and, in the flow since
+  commits 768d5d3 and 061d789, the trunks routed in sessions of their own with M2 to M5 blocked outside
+  their pin windows, then the nets that stray again outside their own windows (`runs/closure-11.rst`: 11
+  nets, 11.0 um with the first session; 2 nets, 1.9 um with both). What is left: `clkdelay_net_68019812`,
+  two delay buffers 1.35 um apart, one over the other, joined by one M3 wire of 1.37 um that the second
+  session routed through the hole that it cuts round two neighbouring trunk wires, and
+  `clknet_1_0_0_clk_iq`, a 0.18 um piece on M4 that the full detailed routing added after the trunk
+  sessions. Until this is clean the block is not done, although release 1.6 passes sign-off.
 - The cell count is above the requirement's estimate of 50,000 placed instances. `PE_PER_PATH` = 2 would
   save only 4.5% and miss the cycle requirement, so 4 stays (`runs/synth-01.rst`).
 - Not traced: the IQ clock's latency on the global routes rose by about 44 ps between scratch runs s6 and s7
   with the same IQ tree; its skew and port skew pass (`runs/closure-04.rst`).
-- Margins are thin: setup +4.7 ps and hold +2.0 ps at the corners where they bind, since the ECO aims at
+- Margins are thin: setup +2.1 ps and hold +2.1 ps at the corners where they bind, since the ECO aims at
   2 ps of slack.
 
 ## Building and testing
@@ -151,7 +152,7 @@ run's final stages and sign-off run, against an aim of about 20 minutes. Its par
 the model tests and the case check 35 s; synthesis 7.7 min; floorplan and its checks 6.5 min; placement
 26.2 min, of which global placement took 21.0 min at 8 threads; the floorplan check and the early sign-off
 1.8 min. The sign-off groups (lock, design, bench, coverage, mutants) ran beside the flow and took 292 s.
-`.ci/run` on a clean clone of commit 93a00b5 passed in 1,632 s, beside another run's global routing. CI on the landing of commit fe554cc passed in 2,516 s, on that of commit 59abb29 in 2,791 s, on that of commit 1314cae in 1,530 s, `.ci/run` on a clean clone of commit ceae4ed in 1,429 s, and on the landing of commit a81452a took 4,915 s; in run release-1.0 the placement report, with the
+`.ci/run` on a clean clone of commit 061d789 (release 1.6) passed in 1,578 s on 2026-12-23, beside the release run's last minutes of detailed routing, its ECO, final stage and views. `.ci/run` on a clean clone of commit 93a00b5 passed in 1,632 s, beside another run's global routing. CI on the landing of commit fe554cc passed in 2,516 s, on that of commit 59abb29 in 2,791 s, on that of commit 1314cae in 1,530 s, `.ci/run` on a clean clone of commit ceae4ed in 1,429 s, and on the landing of commit a81452a took 4,915 s; in run release-1.0 the placement report, with the
 same inputs, took 41.9 min, most of it a global route for congestion that no CI check reads. Since commit
 c00a585 the report is a stage of its own (`make place-report`), which `make signoff` runs and CI does not. What is left is the flow through
 global placement, which the requirements place in CI; its threads are part of the stage hashes (8), and
@@ -198,8 +199,8 @@ hand from the standard's figures, since no installable implementation has them.
 - the SPEF under each corner's name (the kit has one set of extraction rules);
 - the `func` and `shift` SDC.
 
-Release 1.5's views are those of run release-1.5, which rebuilt them all and read every one back without a
-miss (`runs/release-1.5.rst`), as the runs of releases 1.0 to 1.4 did for their commits; they are built, not committed.
+Release 1.6's views are those of run release-1.6, which rebuilt them all and read every one back without a
+miss (`runs/release-1.6.rst`), as the runs of releases 1.0 to 1.5 did for their commits; they are built, not committed.
 
 `make views-check` reads each view back with OpenSTA, OpenROAD or KLayout and fails on any unmatched object;
 `tests/cases/views/` holds the bad inputs that it was seen to fail on. `doc/integration.rst` is the

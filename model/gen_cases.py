@@ -25,6 +25,8 @@ Cases:
   backpressure    a mix of UEs for throttled streams
   reset_core, reset_apb, reset_iq, apb_regs
                   plain small UEs for the reset and register runs
+  reset_done      four data-only UEs, a polar CSI part 1 UE and a HARQ-ACK UE, for core resets
+                  right after a UE's last transfer
   standard_codes  code words of tests/cases/standard_tx/codewords.txt (sionna polar code words, two
                   segments, and parity-check polar and (32, O) code words derived from TS 38.212),
                   placed on PUSCH by this model
@@ -497,6 +499,16 @@ def small_mix(base, seed, count):
     return specs
 
 
+def reset_done_case():
+    rng = random.Random(740)
+    specs = [plain_ue(0x90 + index, rng, "data only", qm=2, prb=1, first=0, count=2, dmrs=(0,))
+             for index in range(4)]
+    specs.append(plain_ue(0x94, rng, "polar CSI part 1", qm=4, prb=2, csi1_bits=24, csi1_re=40))
+    specs.append(plain_ue(0x95, rng, "RM HARQ-ACK", qm=4, prb=2, first=0, count=4, dmrs=(0,), ack_bits=5,
+                          ack_re=8))
+    return specs
+
+
 def standard_codes_case():
     words = tx.read_codewords(CODEWORDS)
     polar_words = [word for word in words if word[0] in ("sionna", "sionna-segmented", "hand-polar")]
@@ -542,6 +554,8 @@ CASE_LIST = [
     ("backpressure", lambda: small_mix(0x60, 600, 6), "Small UEs for runs with throttled streams."),
     ("reset_core", lambda: small_mix(0x70, 700, 4), "Small UEs for the core reset run."),
     ("reset_apb", lambda: small_mix(0x78, 710, 4), "Small UEs for the APB reset run."),
+    ("reset_done", reset_done_case, "Data-only UEs, a polar UE and a HARQ-ACK UE for the run with core "
+                                    "resets right after a UE's last transfer."),
     ("reset_iq", lambda: small_mix(0x80, 720, 3), "Small UEs for the IQ reset run."),
     ("apb_regs", lambda: small_mix(0x88, 730, 3), "Small UEs for the register run."),
     ("standard_codes", standard_codes_case, "Code words from an independent TS 38.212 transmitter and from "

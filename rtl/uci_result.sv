@@ -58,6 +58,7 @@ module uci_result (
   localparam logic [1:0] KIND_DECODED = 2'd0;
   localparam logic [1:0] KIND_ERROR   = 2'd1;
   localparam logic [1:0] KIND_NO_CSI2 = 2'd2;
+  localparam logic [1:0] KIND_UE_END  = 2'd3;
   localparam logic [1:0] PART_CSI1    = 2'd1;
 
   typedef enum logic [2:0] {
@@ -65,8 +66,7 @@ module uci_result (
     JOB,
     HEAD,
     DATA,
-    STUB,
-    DONE
+    STUB
   } state_t;
 
   state_t      state;
@@ -104,6 +104,7 @@ module uci_result (
   logic        skid_last;
 
   logic        take_entry;
+  logic        drained;
   logic        take_job;
   logic        head_fire;
   logic        data_fire;
@@ -124,7 +125,11 @@ module uci_result (
   assign sel_crc_ok = job_polar ? polar_out_crc_ok : rm_out_crc_ok;
 
   // Decode the handshakes
-  assign rec_ready       = state == IDLE;
+  // A UE end entry is taken once every word before it has been accepted, in the cycle of the last
+  // acceptance, and raises ue_done in the same cycle. The ends of UEs that finished at the ports
+  // behind another UE's record then follow one a cycle, within the reset latency.
+  assign drained         = ~skid_valid & (~uci_valid | uci_ready);
+  assign rec_ready       = (state == IDLE) & ((rec_kind != KIND_UE_END) | drained);
   assign res_job_ready   = state == JOB;
   assign take_entry      = rec_valid & rec_ready;
   assign take_job        = res_job_valid & res_job_ready;
@@ -147,7 +152,7 @@ module uci_result (
             case (rec_kind)
               KIND_DECODED: state <= JOB;
               KIND_ERROR, KIND_NO_CSI2: state <= STUB;
-              default: state <= DONE;
+              default: state <= IDLE;
             endcase
           end
         end
@@ -172,9 +177,7 @@ module uci_result (
           end
         end
         default: begin
-          if (~uci_valid & ~skid_valid) begin
-            state <= IDLE;
-          end
+          state <= IDLE;
         end
       endcase
     end
@@ -326,15 +329,17 @@ module uci_result (
   end
 
   // Raise the events and the RI strobe
+  // ue_done goes to the event count without a register, so that a UE whose last transfer was
+  // accepted before a core reset reaches the count before the reset takes effect.
+  assign ev_ue_done = take_entry & (rec_kind == KIND_UE_END);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ri_valid    <= 1'b0;
       ev_crc_fail <= 1'b0;
-      ev_ue_done  <= 1'b0;
     end else begin
       ri_valid    <= record_end & csi1_last & ri_want;
       ev_crc_fail <= head_fire & ~head_crc_passed;
-      ev_ue_done  <= (state == DONE) & ~uci_valid & ~skid_valid;
     end
   end
 

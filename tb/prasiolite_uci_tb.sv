@@ -242,6 +242,10 @@ module prasiolite_uci_tb;
   int job_beats [MAX_JOBS];
   int jobs_complete = 0;
 
+  // ue_done follows queue order, so a job that finished at the ports behind a job that a core reset
+  // loses has its event lost too
+  logic job_event_lost [MAX_JOBS];
+
   localparam int JOB_OPEN = 0;
   localparam int JOB_COMPLETE = 1;
   localparam int JOB_LOST = 2;
@@ -309,6 +313,10 @@ module prasiolite_uci_tb;
   int play_delay_left = 0;
   int reset_after_request_job = -1;
   int reset_countdown = 0;
+
+  // A core reset a given number of cycles after a job's last transfer
+  int reset_on_settle_job = -1;
+  int reset_on_settle_delay = 1;
   longint reset_request_cycle = -1;
   longint reset_start_cycle = -1;
   longint request_seen_cycle = -1;
@@ -700,6 +708,7 @@ module prasiolite_uci_tb;
     job_ldpc_first[job] = ldpc_total;
     job_uci_first[job] = uci_total;
     job_causes[job] = '0;
+    job_event_lost[job] = 1'b0;
     job_add_time[job] = $realtime;
     job_done_time[job] = 0.0;
     job_done_cycle[job] = 0;
@@ -766,6 +775,10 @@ module prasiolite_uci_tb;
       job_done_time[job] = $realtime;
       job_done_cycle[job] = core_cycle;
       jobs_complete++;
+      if (job == reset_on_settle_job) begin
+        reset_on_settle_job = -1;
+        reset_countdown = reset_on_settle_delay;
+      end
       if (job_ue[job] >= 0 && job_beats[job] > 0) begin
         $display("bench: %0t ps UE %0d (id %0d) complete, job %0d, %0d slot beats in %0d cycles (%0d%%)", $time, job_ue[job],
                  ue_id[job_ue[job]], job, job_beats[job], job_last_beat[job] - job_first_beat[job] + 1,
@@ -795,12 +808,20 @@ module prasiolite_uci_tb;
   // Everything unfinished is gone after a core reset
   function automatic void lose_open_jobs();
     int lost;
+    int behind;
     lost = 0;
+    behind = 0;
     for (int job = 0; job < job_count; job++) begin
       if (job_state[job] == JOB_OPEN) begin
         job_state[job] = JOB_LOST;
         lost++;
+      end else if (lost > 0 && job_state[job] == JOB_COMPLETE && !job_event_lost[job]) begin
+        job_event_lost[job] = 1'b1;
+        behind++;
       end
+    end
+    if (behind > 0) begin
+      $display("bench: %0t ps %0d finished descriptors behind a dropped one lose their ue_done", $time, behind);
     end
     request_total = request_taken;
     ldpc_total = ldpc_taken;
@@ -1485,47 +1506,91 @@ module prasiolite_uci_tb;
     return 1'b0;
   endfunction
 
+  // A job whose last transfer came before a core reset was asserted must be counted. One that came
+  // while the reset passed its synchronizer may be counted or not.
+  function automatic logic in_core_reset_latency(input real when);
+    for (int r = 0; r < core_reset_count; r++) begin
+      if (when >= core_reset_start[r] && when <= core_reset_start[r] + EVENT_MARGIN_NS) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // ue_done events follow queue order: a job's event comes once it and every earlier job are done
+  real job_event_time [MAX_JOBS];
+
+  function automatic void event_times();
+    real latest;
+    latest = 0.0;
+    for (int job = 0; job < job_count; job++) begin
+      job_event_time[job] = 0.0;
+      if (job_state[job] == JOB_COMPLETE) begin
+        if (job_done_time[job] > latest) begin
+          latest = job_done_time[job];
+        end
+        job_event_time[job] = latest;
+      end
+    end
+  endfunction
+
   task automatic expected_done(output int low, output int high);
     real when;
     low = 0;
     high = 0;
+    event_times();
     for (int job = 0; job < job_count; job++) begin
-      if (job_state[job] == JOB_COMPLETE) begin
-        when = job_done_time[job];
+      if (job_state[job] == JOB_COMPLETE && !job_event_lost[job]) begin
+        when = job_event_time[job];
         if (apb_reset_end >= 0.0 && when < apb_reset_start - EVENT_MARGIN_NS) begin
           continue;
         end
         high++;
-        if (!(apb_reset_end >= 0.0 && when <= apb_reset_end + EVENT_MARGIN_NS) && !near_core_reset(when)) begin
+        if (!(apb_reset_end >= 0.0 && when <= apb_reset_end + EVENT_MARGIN_NS) && !in_core_reset_latency(when)) begin
           low++;
         end
       end
     end
   endtask
 
+  // The other causes of a job near a core reset may be lost; ue_done follows the rule of DONE_COUNT
+  function automatic void job_causes_expected(input logic [4:0] causes, input real when, input logic uncertain,
+                                              input real add_time, input real clear, inout logic [4:0] must,
+                                              inout logic [4:0] may);
+    if (clear >= 0.0 && when < clear - EVENT_MARGIN_NS) begin
+      return;
+    end
+    may |= causes;
+    if (clear >= 0.0 && add_time < clear + EVENT_MARGIN_NS) begin
+      if (when > clear + EVENT_MARGIN_NS && !uncertain) begin
+        must[CAUSE_UE_DONE] |= causes[CAUSE_UE_DONE];
+      end
+    end else if (!uncertain) begin
+      must |= causes;
+    end
+  endfunction
+
   task automatic expected_causes(output logic [4:0] must, output logic [4:0] may);
     real clear;
     real when;
     logic [4:0] causes;
+    logic [4:0] done_cause;
     clear = irq_clear_time > apb_reset_end ? irq_clear_time : apb_reset_end;
     must = '0;
     may = '0;
+    done_cause = 5'b1 << CAUSE_UE_DONE;
+    event_times();
     for (int job = 0; job < job_count; job++) begin
       causes = job_causes[job];
       when = job_done_time[job];
       if (job_state[job] == JOB_LOST) begin
-        may |= causes & ~(5'b1 << CAUSE_UE_DONE);
+        may |= causes & ~done_cause;
       end else if (job_state[job] == JOB_COMPLETE) begin
-        if (clear >= 0.0 && when < clear - EVENT_MARGIN_NS) begin
-          continue;
-        end
-        may |= causes;
-        if (clear >= 0.0 && job_add_time[job] < clear + EVENT_MARGIN_NS) begin
-          if (when > clear + EVENT_MARGIN_NS && !near_core_reset(when)) begin
-            must[CAUSE_UE_DONE] |= causes[CAUSE_UE_DONE];
-          end
-        end else if (!near_core_reset(when)) begin
-          must |= causes;
+        job_causes_expected(causes & ~done_cause, when, near_core_reset(when), job_add_time[job], clear, must, may);
+        if (!job_event_lost[job]) begin
+          job_causes_expected(causes & done_cause, job_event_time[job], in_core_reset_latency(job_event_time[job]),
+                              job_add_time[job],
+                              clear, must, may);
         end
       end
     end
@@ -2698,6 +2763,122 @@ module prasiolite_uci_tb;
     final_checks(5'h00);
   endtask
 
+  // Core reset one or more cycles after the last transfer of a job: every job done at the ports before
+  // the reset was asserted is counted, and ue_done is set
+  logic [31:0] done_before_trial;
+
+  task automatic done_then_reset(input int expect_more, input string what);
+    logic [31:0] count_start;
+    logic [31:0] count_end;
+    logic [31:0] data;
+    logic error;
+    int waited;
+
+    waited = 0;
+    while (rst_core_n && !failed) begin
+      @(negedge clk_core);
+      waited++;
+      if (waited > 50000) begin
+        fail($sformatf("%s: the job that triggers the reset did not finish", what));
+        return;
+      end
+    end
+    repeat (5) @(negedge clk_core);
+    release_core_reset();
+    wait_core_ready();
+    while (flush_owed && !failed) begin
+      @(negedge clk_core);
+    end
+    @(negedge clk_apb);
+    apb_idle(12);
+    apb_read(ADDR_DONE_COUNT, count_end, error);
+    apb_read(ADDR_IRQ_STATUS, data, error);
+    count_start = done_before_trial;
+    if (16'(count_end[15:0] - count_start[15:0]) != 16'(expect_more)) begin
+      fail($sformatf("%s: DONE_COUNT went from %0d to %0d, expected %0d more", what, count_start[15:0], count_end[15:0],
+                     expect_more));
+    end
+    if (!data[CAUSE_UE_DONE]) begin
+      fail($sformatf("%s: IRQ_STATUS %h without ue_done", what, data));
+    end
+    $display("bench: %s: DONE_COUNT %0d to %0d, IRQ_STATUS %h", what, count_start[15:0], count_end[15:0], data);
+  endtask
+
+  task automatic start_trial(input int job, input int delay);
+    logic error;
+    apb_read(ADDR_DONE_COUNT, done_before_trial, error);
+    write_ok(ADDR_IRQ_STATUS, 32'h1F);
+    irq_clear_time = $realtime;
+    reset_on_settle_delay = delay;
+    reset_on_settle_job = job;
+  endtask
+
+  task automatic test_reset_done();
+    int data_ue;
+    int polar_ue;
+    int ack_ue;
+    int job;
+    int first;
+
+    // the case: data-only UEs 0 to 3, a polar CSI part 1 UE 4 and a HARQ-ACK UE 5
+    require(ue_total == 6, "six UEs");
+    require(ue_uci_count[0] == 0 && ue_ldpc_count[0] > 0, "a data-only UE 0");
+    require(ue_uci_count[4] > 0 && ue_polar_bits[4] > 0, "a polar UE 4");
+    require(ue_uci_count[5] > 0 && ue_ldpc_count[5] > 0, "a UE 5 with records and data");
+    if (failed) begin
+      return;
+    end
+    data_ue = 0;
+    polar_ue = 4;
+    ack_ue = 5;
+    write_ok(ADDR_IRQ_ENABLE, 32'h1F);
+
+    // data last: the reset one, two or three cycles after the tlast beat was accepted
+    for (int trial = 0; trial < 6 && !failed; trial++) begin
+      start_trial(job_count, trial < 4 ? 1 : trial - 2);
+      push_case_ue(data_ue);
+      done_then_reset(1, $sformatf("data-only UE, reset %0d cycle(s) after its tlast beat", trial < 4 ? 1 : trial - 2));
+    end
+
+    // record last: the result port waits until the data has gone
+    for (int trial = 0; trial < 3 && !failed; trial++) begin
+      uci_ready_pct = 0;
+      job = job_count;
+      start_trial(job, 1 + trial);
+      push_case_ue(ack_ue);
+      while (!(job_ldpc_left[job] == 0 && job_responses_left[job] == 0) && !failed) begin
+        @(negedge clk_core);
+      end
+      repeat (300) @(negedge clk_core);
+      require(job_state[job] == JOB_OPEN && job_uci_left[job] > 0, "a record still waiting after the data");
+      uci_ready_pct = 100;
+      done_then_reset(1, $sformatf("UE whose last record word comes after its data, reset %0d cycle(s) after it",
+                                   1 + trial));
+    end
+
+    // queue order: four data-only UEs finish behind the polar UE's record, and all five end with its
+    // last word
+    hold_requests = 1'b1;
+    first = job_count;
+    start_trial(first, 1);
+    push_case_ue(polar_ue);
+    for (int k = 0; k < 4; k++) begin
+      push_case_ue(data_ue);
+    end
+    hold_requests = 1'b0;
+    while (job_state[first] == JOB_OPEN && !failed) begin
+      @(negedge clk_core);
+    end
+    for (int k = 1; k <= 4; k++) begin
+      require(job_state[first + k] == JOB_COMPLETE && job_done_time[first + k] < job_done_time[first],
+              "data-only UEs that finish before the polar record");
+    end
+    done_then_reset(5, "four data-only UEs finished behind a polar record, reset 1 cycle after its last word");
+
+    push_case_ue(ack_ue);
+    final_checks(5'h1F);
+  endtask
+
   // Main sequence
   initial begin
     longint limit;
@@ -2738,6 +2919,7 @@ module prasiolite_uci_tb;
         "reset_core": test_reset_core();
         "reset_short": test_reset_short();
         "reset_apb": test_reset_apb();
+        "reset_done": test_reset_done();
         "reset_iq": test_reset_iq();
         "apb_regs": test_apb_regs();
         "standard_codes": test_standard_codes();

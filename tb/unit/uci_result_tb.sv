@@ -335,8 +335,10 @@ module uci_result_tb;
         rec_ri_width  = entry.width;
         rec_csi1_odd  = entry.odd;
       end
+
+      // rec_ready can follow uci_ready, so sample the handshake at the edge
+      @(posedge clk);
       if (rec_valid && rec_ready) begin
-        @(posedge clk);
         #0.1;
         rec_valid = 1'b0;
       end
@@ -421,6 +423,10 @@ module uci_result_tb;
     end else begin
       uci_ready = $urandom_range(1, 100) <= ready_percent;
     end
+  end
+
+  // Sample the port and the events at the edge, since ev_ue_done follows uci_ready in its own cycle
+  always @(posedge clk) begin
     if (uci_valid && uci_ready) begin
       logic [32:0] expected;
       if (expect_words.size() == 0) begin

@@ -5,6 +5,7 @@ FINAL_DB       ?= $(CHECKS_RESULTS)/6_final.odb
 CTS_DB         ?= $(CHECKS_RESULTS)/4_cts.odb
 FLOORPLAN_DB   ?= $(CHECKS_RESULTS)/2_floorplan.odb
 SCAN_DB        ?= $(FINAL_DB)
+RULES_GROUPS_DB ?= $(FLOORPLAN_DB)
 CTS_SPEF       ?=
 CHECKS_WORK    ?= build/checks
 CLOCK_CORNERS  ?= slow fast
@@ -27,7 +28,7 @@ define run_check
 	  grep --line-buffered -E '^($(2)|Error|\[ERROR)' || { echo "$(1): FAIL, see $(CHECKS_WORK)/$(1).log"; exit 1; }
 endef
 
-.PHONY: checks $(CHECK_TARGETS)
+.PHONY: checks $(CHECK_TARGETS) rules-groups
 
 # Run every check, and fail at the end if one failed
 checks:
@@ -71,3 +72,8 @@ check-scan:
 check-scan-shift:
 	$(call run_check,$@,scan shift,SCAN_DB=$(SCAN_DB) SCAN_SIM_DIR=$(CHECKS_WORK)/scan_shift \
 	  bash scripts/scan_shift_sim.sh)
+
+# Compare the reserved groups of any database with the rule, without the rest of the rules report
+rules-groups:
+	$(call run_check,$@,Rules report,RULES_DB=$(RULES_GROUPS_DB) RULES_GROUPS_ONLY=1 \
+	  RULES_REPORT=$(CHECKS_WORK)/rules_groups.txt openroad -no_splash -exit scripts/rules_report.tcl)

@@ -1,16 +1,22 @@
 # Product rules report
 
-# Load the database, its constraints and the Liberty of every corner
+# Load the database, and for the whole report its constraints and the Liberty of every corner
 set database $::env(RULES_DB)
-set constraints [file rootname $database].sdc
-if { [info exists ::env(RULES_SDC)] } {
-  set constraints $::env(RULES_SDC)
+set groups_only [expr { [info exists ::env(RULES_GROUPS_ONLY)] && $::env(RULES_GROUPS_ONLY) ni {"" 0} }]
+if { $groups_only } {
+  read_db $database
+  puts "Rules report: $database, reserved groups only"
+} else {
+  set constraints [file rootname $database].sdc
+  if { [info exists ::env(RULES_SDC)] } {
+    set constraints $::env(RULES_SDC)
+  }
+  source $::env(SCRIPTS_DIR)/util.tcl
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  read_db $database
+  read_sdc $constraints
+  puts "Rules report: $database with $constraints"
 }
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $database
-read_sdc $constraints
-puts "Rules report: $database with $constraints"
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -31,7 +37,7 @@ proc note { message } {
   puts "Rules report: $message"
 }
 
-# Count the reserved groups before the rules script runs, since it creates them where none exist
+# Collect the reserved groups of the database
 # The rules script shares this level, so names here keep clear of its own.
 set reserved_groups {}
 foreach obstruction [$block getObstructions] {
@@ -44,16 +50,140 @@ foreach obstruction [$block getObstructions] {
 if { [llength $reserved_groups] == 0 } {
   fail "the database holds no reserved M6 or M7 group"
 }
-source $::env(PROJECT_DIR)/scripts/product_rules.tcl
-set expected 0
-foreach obstruction [$block getObstructions] {
-  if { [[[$obstruction getBBox] getTechLayer] getName] in {M6 M7} } {
-    incr expected
+
+# Build the expected groups from the rule and the track grids
+# The rule is written out here rather than taken from the rules script, so that a wrong figure there
+# shows as a difference. Ten tracks of every fifty are reserved, counted from the grid's first track
+# with each group in the middle of its fifty, across the whole die and as wide as the wires on them.
+set rule_group_tracks 10
+set rule_period_tracks [expr { $rule_group_tracks * 100 / 20 }]
+set rule_first_track [expr { ($rule_period_tracks - $rule_group_tracks) / 2 }]
+set die_area [$block getDieArea]
+set expected_groups {}
+set group_names [dict create]
+foreach layer_name {M6 M7} {
+  set layer [$tech findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  if { $grid == "NULL" } {
+    fail "no $layer_name track grid in the database"
+    continue
+  }
+  set horizontal [expr { [$layer getDirection] == "HORIZONTAL" }]
+  set tracks [lsort -integer -unique [expr { $horizontal ? [$grid getGridY] : [$grid getGridX] }]]
+  set half_width [expr { [$layer getWidth] / 2 }]
+  set count 0
+  set first $rule_first_track
+  while { $first + $rule_group_tracks <= [llength $tracks] } {
+    set last [expr { $first + $rule_group_tracks - 1 }]
+    set low [expr { [lindex $tracks $first] - $half_width }]
+    set high [expr { [lindex $tracks $last] + $half_width }]
+    if { $horizontal } {
+      set group [list $layer_name [$die_area xMin] $low [$die_area xMax] $high]
+    } else {
+      set group [list $layer_name $low [$die_area yMin] $high [$die_area yMax]]
+    }
+    incr count
+    lappend expected_groups $group
+    dict set group_names $group "$layer_name group $count at tracks $first to $last"
+    incr first $rule_period_tracks
+  }
+  note [format "reserved %s by the rule: %d groups of %d out of %d tracks (%.2f%%), from track %d every %d" \
+    $layer_name $count $rule_group_tracks [llength $tracks] \
+    [expr { [llength $tracks] ? 100.0 * $count * $rule_group_tracks / [llength $tracks] : 0 }] \
+    $rule_first_track $rule_period_tracks]
+  if { $count == 0 } {
+    fail "the rule gives no $layer_name group on [llength $tracks] tracks"
   }
 }
-note "reserved groups: [llength $reserved_groups] in the database, $expected by the rules"
-if { [llength $reserved_groups] != $expected } {
-  fail "[llength $reserved_groups] reserved groups where the rules make $expected"
+
+# Compare the database's groups with the expected ones box by box
+# A missing and an extra box that overlap on the same layer are one moved group.
+set unmatched [dict create]
+foreach group $reserved_groups {
+  dict incr unmatched $group
+}
+set missing {}
+foreach group $expected_groups {
+  if { [dict exists $unmatched $group] } {
+    dict incr unmatched $group -1
+    if { [dict get $unmatched $group] == 0 } {
+      dict unset unmatched $group
+    }
+  } else {
+    lappend missing $group
+  }
+}
+set extra {}
+dict for {group count} $unmatched {
+  lappend extra {*}[lrepeat $count $group]
+}
+set differences {}
+set moved 0
+foreach group $missing {
+  lassign $group layer x0 y0 x1 y1
+  set found ""
+  foreach box $extra {
+    lassign $box box_layer bx0 by0 bx1 by1
+    if { $box_layer == $layer && $bx1 > $x0 && $bx0 < $x1 && $by1 > $y0 && $by0 < $y1 } {
+      set found $box
+      break
+    }
+  }
+  if { $found != "" } {
+    incr moved
+    set extra [lreplace $extra [lsearch -exact $extra $found] [lsearch -exact $extra $found]]
+    lappend differences "moved: [dict get $group_names $group], expected [lrange $group 1 end],\
+ found [lrange $found 1 end]"
+  } else {
+    lappend differences "missing: [dict get $group_names $group], expected [lrange $group 1 end]"
+  }
+}
+foreach box $extra {
+  lappend differences "extra: [lindex $box 0] box [lrange $box 1 end]"
+}
+set matched [expr { [llength $expected_groups] - [llength $missing] }]
+note "reserved groups: [llength $reserved_groups] in the database, [llength $expected_groups] by the rule,\
+ $matched matching"
+foreach difference [lrange $differences 0 9] {
+  note "reserved group $difference"
+}
+set groups_match [expr { [llength $differences] == 0 && [llength $expected_groups] > 0 }]
+if { [llength $differences] > 0 } {
+  fail "[llength $differences] reserved groups differ from the rule: $moved moved,\
+ [expr { [llength $missing] - $moved }] missing, [llength $extra] extra"
+}
+
+# Stop after the group comparison when asked
+# The comparison needs only the track grids and the obstructions, so it runs on any stage's database.
+if { $groups_only } {
+  note "other rules: not checked, reserved groups only"
+  close $rules_file
+  if { [llength $failures] > 0 } {
+    puts "Rules report: FAILED, [llength $failures] failures in the group comparison"
+    exit 1
+  }
+  puts "Rules report: group comparison pass, the other rules not checked"
+  exit 0
+}
+
+# Take the padded masters from the rules script
+# The script creates the reserved groups where the database holds none, so it runs only on a
+# database that holds some, and any change it makes to them fails.
+set padded {}
+if { [llength $reserved_groups] > 0 } {
+  source $::env(PROJECT_DIR)/scripts/product_rules.tcl
+  set groups_after 0
+  foreach obstruction [$block getObstructions] {
+    if { [[[$obstruction getBBox] getTechLayer] getName] in {M6 M7} } {
+      incr groups_after
+    }
+  }
+  if { $groups_after != [llength $reserved_groups] } {
+    fail "the rules script changed the reserved groups from [llength $reserved_groups] to $groups_after"
+    set groups_match 0
+  }
+} else {
+  fail "padding not checked, since the rules script would create the missing groups"
 }
 
 # Give the metal boxes of a via on each of its layers
@@ -114,9 +244,9 @@ proc net_boxes { net } {
 
 # Check that no wire, via or pin enters a reserved group, and no signal reaches M8 or M9
 # A box counts when it overlaps a group by some area. Groups span the die, so a box is
-# compared on the layer's cross axis only.
+# compared on the layer's cross axis only. The database's groups stand only once they match the rule.
 set spans [dict create M6 {} M7 {}]
-foreach group $reserved_groups {
+foreach group [expr { $groups_match ? $reserved_groups : {} }] {
   lassign $group layer x0 y0 x1 y1
   if { [[$tech findLayer $layer] getDirection] == "HORIZONTAL" } {
     dict lappend spans $layer [list $y0 $y1]
@@ -175,7 +305,11 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-note "reserved tracks: $intrusions of $checked_boxes boxes in a group"
+if { !$groups_match } {
+  fail "reserved tracks not checked, since the database's groups do not match the rule"
+} else {
+  note "reserved tracks: $intrusions of $checked_boxes boxes in a group"
+}
 if { $intrusions > 0 } {
   fail "$intrusions wires, vias or pins in reserved M6 or M7 groups"
 }

@@ -172,7 +172,7 @@ synthesis runs on one core.
 | `make eco` | the ECO stage on the routed database: extraction in a session of its own, then setup and hold repair by threshold-voltage swaps only, on the extracted parasitics with the constraints read on the routed tree; `make final` takes its database |
 | `make final` | fill, GDS and the final report, one corner a session |
 | `make views`, `make views-check` | the hand-off views, and their read-back with the tools that consume them |
-| `make rules` | the rules report (clock trunk layers, padding, reserved tracks) |
+| `make rules`, `make rules-groups` | the rules report (reserved groups compared box by box with the rule built from the track grids, routes in the groups, padding, clock trunk layers); its group comparison alone, on any database (`RULES_GROUPS_DB`, the floorplan by default) |
 | `make routed-image` | the picture of the routed metal layers, from the GDS |
 | `make checks` | the project scripts for the targets that `signoff` does not measure (`tests/cases/checks/README.rst`) |
 | `make signoff` | everything above, from a clean checkout to GDS, then the rules report, the checks on the routed database, the four-state check, the views read-back and the whole `signoff run --record`; a failing part does not stop the others |

@@ -172,9 +172,9 @@ Resets
 ------
 
 Each clock has its own active-low reset port. You may assert a reset at any time, asynchronously. It takes
-effect two cycles of its own clock after assertion and ends two cycles after release, because it passes a
-two-flop synchronizer. Hold each reset low for at least three cycles of its own clock, and keep the clocks
-running during reset, because every flop uses a synchronous reset.
+effect three cycles of its own clock after assertion and ends three cycles after release, because it passes a
+two-flop synchronizer and a register. Hold each reset low for at least three cycles of its own clock, and keep
+the clocks running during reset, because every flop uses a synchronous reset.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +184,8 @@ running during reset, because every flop uses a synchronous reset.
      - effect
    * - ``rst_core_n``
      - ``clk_core``
-     - Clears all core state and loses the UE in progress. The descriptor queue is emptied on both sides.
+     - Clears all core state and loses the UE in progress, with the ``ue_done`` of any later UE that has
+       finished at the ports. The descriptor queue is emptied on both sides.
        ``slot_llr_tready``, ``slot_req_valid``, ``slot_flush_valid``, ``ldpc_tvalid`` and ``uci_valid``
        stay 0 until the reset ends, and every ``PUSH`` is rejected while APB sees the core in reset. After
        the reset the block flushes the slot buffer through ``slot_flush_valid`` and ``slot_flush_ready``

@@ -37,9 +37,9 @@ Clocks and resets
      - the downlink IQ bus pipeline
 
 The three clocks are asynchronous to each other. Each has its own active-low reset (``rst_core_n``,
-``rst_apb_n``, ``rst_iq_n``). A reset may be asserted at any time, asynchronously. It takes effect two
-cycles of its own clock after assertion and ends two cycles after release, because it passes a two-flop
-synchronizer. The clocks must run during reset.
+``rst_apb_n``, ``rst_iq_n``). A reset may be asserted at any time, asynchronously. It takes effect three
+cycles of its own clock after assertion and ends three cycles after release, because it passes a two-flop
+synchronizer and a register. The clocks must run during reset.
 
 Ports
 -----
@@ -305,6 +305,8 @@ by a write to ``PUSH``. The queue holds four descriptors. UEs are processed in t
      - 31:16
      - ``csi2_re`` of table entry (word - 5)
 
+Bits outside these fields are ignored.
+
 Software computes the RE counts. The block derives the code-block lengths from them as E = Q' x NL x Qm.
 The rank indicator is read from the decoded CSI part 1 payload, most significant bit first:
 RI = a\ :sub:`o` x 2\ :sup:`w-1` + ... + a\ :sub:`o+w-1`, with o = ``ri_offset`` and w = ``ri_width``.
@@ -364,8 +366,9 @@ writes nothing, and returns ``apb_pslverr`` = 1. ``apb_pslverr`` is 0 whenever `
 (setup, access, and one wait state).
 
 A ``PUSH`` that passes the checks below writes its entry and then waits, with ``apb_pready`` at 0, until the
-core side reports that it has seen the new entry while out of reset, which makes about seven APB cycles for
-the whole access. If the core enters reset or a queue flush starts before that report arrives, the ``PUSH``
+core side reports that it has seen the new entry while out of reset. At the rated clocks that makes exactly
+seven ``clk_apb`` cycles for the whole access, whatever the phase of the clocks: with the setup phase sampled
+at a rising edge 0, ``apb_pready`` = 1 is sampled at rising edge 6, after five wait states. If the core enters reset or a queue flush starts before that report arrives, the ``PUSH``
 ends with ``apb_pslverr`` = 1, sets ``desc_rejected``, and the entry is discarded with the flush. A ``PUSH`` that ends
 without an error was therefore queued while the core was running. A later core reset empties the queue, and
 the descriptors in it are lost with the UE in progress.
@@ -391,15 +394,17 @@ cycle after they change.
    * - cause
      - set when
    * - ``ue_done``
-     - the last result record and the last data beat of a UE have been accepted
+     - the last result record and the last data beat of a UE have been accepted, and every earlier UE is
+       done (events follow queue order)
    * - ``desc_rejected``
      - a ``PUSH`` was rejected
    * - ``desc_error``
-     - a queued descriptor failed the core-side check
+     - a queued descriptor, or the CSI part 2 entry that RI selects, failed the core-side check
    * - ``stream_error``
      - a slot beat had an unexpected ``tuser``, or ``tlast`` came early or late
    * - ``crc_fail``
-     - a polar-coded record left with its CRC failed
+     - a polar-coded record with its CRC failed was queued for the result port (it may not have been
+       accepted yet)
 
 ``DONE_COUNT`` counts ``ue_done`` events.
 
@@ -408,7 +413,9 @@ Slot read requests and the slot LLR stream
 
 For each UE the block sends one read request, or two when ``csi2_en`` is 1. The first request has
 ``slot_req_pass`` = 0. When CSI part 2 is present, the first pass collects HARQ-ACK and CSI part 1 only, and
-the block sends the second request (``slot_req_pass`` = 1) once CSI part 1 has decoded. Data LLRs leave only
+the block sends the second request (``slot_req_pass`` = 1) once CSI part 1 has decoded and the result port
+has accepted every word before the last two of its last record, so a stalled result port also holds the
+second pass. Data LLRs leave only
 in the last pass of a UE, so none is sent twice. A UE without CSI part 2 has one pass that does everything.
 
 ``slot_req_symbols`` holds the allocation's symbols that carry no DM-RS: bits ``first_symbol`` to
@@ -466,7 +473,8 @@ Data LLRs to the LDPC decoder
 
 The data LLRs of a UE leave in symbol, RE and LLR order, eight to a beat. Every beat but the last is full
 (``ldpc_tkeep`` = 0xFF). The last beat of a UE has ``ldpc_tlast`` = 1 and lanes 0 to n - 1 valid.
-``ldpc_tuser`` carries the UE id on every beat. A UE that has no data REs sends no beat.
+``ldpc_tuser`` carries the UE id on every beat. A UE that has no data REs sends no beat. Each sink must
+accept transfers on its own port without waiting for the other port.
 
 On the REs that a HARQ-ACK of 1 or 2 bits punctures, the data LLRs are sent as 0.
 
@@ -482,7 +490,7 @@ Each decoded code block leaves as one record: a header word followed by its payl
 marks the last word of a record, which is the header itself when the record has no payload. For each UE the
 records come in this order: HARQ-ACK segment 0 and 1, CSI part 1 segment 0 and 1, CSI part 2 segment 0 and 1.
 A part with no payload bits has no record, and a part with one segment has one record. UEs follow each other
-in queue order.
+in queue order. Each sink must accept transfers on its own port without waiting for the other port.
 
 .. list-table::
    :header-rows: 1
@@ -510,6 +518,9 @@ in queue order.
    * - 31:27
      - 0
 
+Missing LLRs mark the UE for its later pass, as a fault does, but in their own pass only the part's own
+records carry the error bit.
+
 The header is followed by ceil(B/32) payload words, with bit i of the record's payload in word i/32 at bit
 i mod 32, and unused bits 0.
 
@@ -527,11 +538,11 @@ Special records:
   plus its parity-check bits, or when a HARQ-ACK of 1 or 2 bits has fewer reserved REs than HARQ-ACK REs.
 - When the CSI part 2 table entry that RI selects fails the same check, one record with part 3, B = 0 and the
   error bit stands in place of the CSI part 2 records, and the last pass runs without CSI part 2.
-- When CSI part 1 fails its CRC and ``csi2_en`` is 1, the second pass is not requested and CSI part 2 is not
-  decoded. One record with part 2, B = 0, CRC passed = 0 and code has CRC = 1 stands in place of its records,
-  and no table entry is checked. The record's error bit is the UE's state at the end of the first pass. Such
-  a record does not raise ``crc_fail``. The data stream ends the UE with a single empty beat, as given under
-  Data LLRs to the LDPC decoder.
+- When CSI part 1 fails its CRC (in either segment) and ``csi2_en`` is 1, the second pass is not requested and
+  CSI part 2 is not decoded. One record with part 2, B = 0, CRC passed = 0 and code has CRC = 1 stands in
+  place of its records, and no table entry is checked. The record's error bit is the UE's state at the end of
+  the first pass. Such a record does not raise ``crc_fail``. The data stream ends the UE with a single empty
+  beat, as given under Data LLRs to the LDPC decoder.
 - A selected table entry with no bits and no REs gives no CSI part 2 record, and the last pass still runs.
 
 Reset of one domain
@@ -545,7 +556,8 @@ No port accepts a transfer while the logic behind it is in reset.
    * - reset
      - effect
    * - core
-     - All core state is cleared and the UE in progress is lost. The descriptor queue is emptied on both
+     - All core state is cleared and the UE in progress is lost, with the ``ue_done`` of any later UE that
+       has finished at the ports. The descriptor queue is emptied on both
        sides. ``slot_llr_tready``, ``slot_req_valid``, ``slot_flush_valid``, ``ldpc_tvalid`` and
        ``uci_valid`` stay 0 until the reset ends. ``STATUS``\ [0] reads 1 and every ``PUSH`` is rejected while APB sees the core in reset.
        After the reset the block flushes the slot buffer, as given under Slot read requests, before its
@@ -563,8 +575,14 @@ three cycles of its own clock.
 
 Two details of the resets are seen at the APB port. After a reset of either domain the queue is emptied on
 both sides by a handshake that the core side starts, so that even a core reset too short for the APB clock to
-sample empties the write side too and no old entry is read again. A ``PUSH`` in that time gets wait states (at
-most about four APB cycles after the reset has ended) instead of an error. A ``PUSH`` also completes only once
+sample empties the write side too and no old entry is read again. Count the first ``clk_apb`` rising edge
+after the reset port rises as edge 1. After a core reset, a ``PUSH`` whose setup phase is sampled at edge 3
+or later is not rejected for the reset. It gets at most four wait states from the flush and ends with
+``apb_pready`` = 1 sampled at edge 13 at the latest, which is the bound after the shortest core reset of three
+cycles (edge 10 after a core reset of 20 ``clk_core`` cycles or more). One whose setup phase is sampled at
+edge 2 is rejected if ``STATUS``\ [0] still reads 1. After an APB reset the flush ends at edge 6. The
+staging words are 0 until then, so a ``PUSH`` begun earlier gets wait states and is rejected at edge 8, and
+the first one that can be accepted ends at edge 12. A ``PUSH`` also completes only once
 the core side, out of reset, has seen the new entry (see Registers), so a descriptor that a core reset
 discards before the core could see it is reported by ``apb_pslverr`` and never lost silently.
 
@@ -581,5 +599,6 @@ Resources shared by requests
 IQ bus
 ------
 
-``iq_out_valid`` and ``iq_out_data`` equal ``iq_in_valid`` and ``iq_in_data`` two ``clk_iq`` cycles
-earlier. The bus shares nothing with the rest of the block.
+``iq_out_valid`` equals ``iq_in_valid`` two ``clk_iq`` cycles earlier, and ``iq_out_data`` equals
+``iq_in_data`` of that cycle whenever ``iq_out_valid`` is 1. Otherwise it keeps the last valid word. The bus
+shares nothing with the rest of the block.

@@ -65,16 +65,16 @@ RE mapping
 The demultiplexer follows TS 38.212 clause 6.2.7 for an allocation without frequency hopping and without
 PT-RS. Each RE carries B = NL x Qm LLRs. Symbols with DM-RS carry no PUSCH LLRs and are not requested. UCI
 part 1 starts on the first symbol without DM-RS (l\ :sub:`CSI`), and HARQ-ACK on the first symbol without
-DM-RS after the first DM-RS symbol (l\ :sub:`ACK`). The RE counts of the descriptor give the number of LLRs of
-each part, G = Q' x B.
+DM-RS after the first DM-RS symbol (l\ :sub:`ACK`). With no DM-RS symbol in the allocation, HARQ-ACK starts
+on its first symbol. The RE counts of the descriptor give the number of LLRs of each part, G = Q' x B.
 
-Within one symbol of M REs, a part that still needs G LLRs takes all of its available REs when G is at least
-M x B. Otherwise it takes every d-th available RE, d = floor(M x B / G), up to m = ceil(G / B) REs. The parts
-are placed in this order on every symbol:
+Within one symbol, a part that still needs G LLRs and has M REs available to it takes all of them when G is
+at least M x B. Otherwise it takes every d-th of them, d = floor(M x B / G), up to m = ceil(G / B) REs. The
+parts are placed in this order on every symbol:
 
-#. From l\ :sub:`ACK` on, the HARQ-ACK REs, or for a HARQ-ACK of 0, 1 or 2 bits the reserved REs, from all M
-   REs. The reserved set is sized for 2 bits whatever the HARQ-ACK carries, and with 0 bits it still keeps
-   CSI part 1 off those REs.
+#. From l\ :sub:`ACK` on, the HARQ-ACK REs, or for a HARQ-ACK of 0, 1 or 2 bits the reserved REs, from all the
+   symbol's REs. The reserved set is sized for 2 bits whatever the HARQ-ACK carries, and with 0 bits it still
+   keeps CSI part 1 off those REs.
 #. From l\ :sub:`CSI` on, CSI part 1 on the REs that are left, the reserved REs excluded.
 #. From l\ :sub:`CSI` on, CSI part 2 on the REs that are left after HARQ-ACK and CSI part 1. Reserved REs are
    available to CSI part 2.
@@ -237,6 +237,100 @@ for N of 512 and 1,024, so the classification costs those code words nothing. ``
 built: a memory word carries the operands of four outputs, and three processing elements would need a staging
 buffer on both memory ports. An assertion rejects it.
 
+Unit ports
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - meaning
+   * - ``polar_start``
+     - in
+     - 1
+     - one-cycle pulse that starts a code block, allowed only while ``polar_busy`` is 0
+   * - ``polar_buf``
+     - in
+     - 2
+     - soft-bit buffer (0 to 3) that holds the code block
+   * - ``polar_n_log2``
+     - in
+     - 4
+     - log2 N, 5 to 10
+   * - ``polar_k``
+     - in
+     - 11
+     - K, the payload bits B plus the CRC bits (6 or 11), without the parity-check bits
+   * - ``polar_e``
+     - in
+     - 14
+     - E\ :sub:`r` of this code block, used only for the frozen positions of shortening and puncturing
+   * - ``polar_b``
+     - in
+     - 11
+     - payload bits B of this code block (A, or A'/2 for each of two segments)
+   * - ``polar_crc11``
+     - in
+     - 1
+     - 1 for the 11-bit CRC, 0 for the 6-bit CRC
+   * - ``polar_npc``
+     - in
+     - 2
+     - parity-check bits, 0 or 3, so the information set has K + ``polar_npc`` positions
+   * - ``polar_nwm``
+     - in
+     - 1
+     - one of the three parity-check bits takes the minimum-row-weight position (E - K + 3 above 192)
+   * - ``polar_shorten``
+     - in
+     - 1
+     - shortening (E below N and K/E above 7/16)
+   * - ``polar_puncture``
+     - in
+     - 1
+     - puncturing (E below N and K/E at most 7/16). With both flags 0, E is at least N.
+   * - ``polar_busy``
+     - out
+     - 1
+     - 1 from the cycle after ``polar_start`` to the acceptance of the last result word
+   * - ``sb_rd_en``, ``sb_rd_buf``, ``sb_rd_addr``
+     - out
+     - 1, 2, 7
+     - soft-bit read of word w (0 to N/8 - 1) of buffer ``polar_buf``
+   * - ``sb_rd_data``
+     - in
+     - 64
+     - word w, two cycles after ``sb_rd_en``: bits 8i+7 to 8i hold the LLR of code bit 8w + i
+   * - ``polar_release``
+     - out
+     - 1
+     - one-cycle pulse after the last read of the soft-bit buffer
+   * - ``polar_out_valid``, ``polar_out_ready``
+     - out, in
+     - 1, 1
+     - result word handshake. Word and flags hold while ``polar_out_ready`` is 0.
+   * - ``polar_out_data``
+     - out
+     - 32
+     - result word j (0 to ceil(B/32) - 1), bit b holding payload bit 32j + b, bits from B on 0, no CRC bits
+   * - ``polar_out_last``
+     - out
+     - 1
+     - marks word ceil(B/32) - 1
+   * - ``polar_out_crc_ok``
+     - out
+     - 1
+     - 1 when the traced-back path passes its CRC, valid with every result word
+
+The decoder takes every parameter, ``polar_buf`` included, only in the cycle in which ``polar_start`` is 1.
+``sb_rd_data`` must carry the addressed word two cycles after ``sb_rd_en``, which is the block's buffers'
+registered read followed by the rate-recovery output register. The buffer is read twice, N/8 words for the
+root f step and again for the root g step. ``polar_release`` comes three cycles after the last read of the
+root g step (cycle 2,439 of 4,909 at N = 1,024, K = 1,023), and from then on the buffer may be freed and
+refilled. ``uci_result`` takes ``polar_out_crc_ok`` with the first result word for the record header.
+
 Cycle budget
 ~~~~~~~~~~~~
 
@@ -265,13 +359,21 @@ exactly, and the polar unit bench checks the count cycle by cycle:
      - 4,909
    * - 2 processing elements per path
      - 6,957
-   * - 4 processing elements, at the ports (``polar1024_cycles``)
+   * - 4 processing elements, at the ports (``polar1024_cycles``), workload run
      - 4,928
+   * - 4 processing elements, at the ports, code block on consecutive beats (run polar-cycles-probe)
+     - 4,988
 
 The workload run of the testbench prints ``polar1024_cycles`` as it is seen at the ports: from the acceptance
-of the slot beat that carries a code block's last LLR to the acceptance of the last word of its record. The
-19 cycles over the decoder's own count are the rate-recovery drain (6 cycles to the start pulse), the record
-header and the output registers.
+of the slot beat that carries a code block's last LLR to the acceptance of the last word of its record. In the
+workload the code block's last LLRs lie among data beats, and the 19 cycles over the decoder's own count are
+the rate-recovery drain (6 cycles to the start pulse), the record header and the output registers. When the
+code block fills consecutive beats (CSI part 1 of 1,012 bits on 512 REs of one 43-PRB symbol, QPSK, one
+layer, every ready signal at 1), the port accepts the last beats ahead of rate recovery, which takes one LLR a
+cycle, so they wait in the demultiplexer and the count is 4,988. Both meet the 5,120 cycles of the
+requirement. Records keep their order, so a code block whose UE has an earlier record still being filled
+waits for it. A HARQ-ACK placed after CSI part 1 in the slot does that, and then the count at the ports
+includes the HARQ-ACK's own fill and decode.
 
 Memories
 --------
@@ -341,9 +443,9 @@ Clocks, resets and crossings
 The three clocks are asynchronous in ``func``. In ``shift`` the tester drives all three at 200 MHz in phase,
 and they are timed together. The SDC names the clocks after their ports. There are no generated clocks.
 
-Each clock has its own active-low reset. A reset is asynchronous at the port and passes two flops in its own
-domain. Every flop then uses a synchronous reset, because no ASAP7 scan flop has an asynchronous one, so the
-clocks must run during reset.
+Each clock has its own active-low reset. A reset is asynchronous at the port and passes two synchronizer flops
+and a register in its own domain. Every flop then uses a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one, so the clocks must run during reset.
 
 Two paths cross between domains, both between APB and the core:
 
@@ -515,10 +617,12 @@ only tighten it:
   pins. Supply pins are not counted. The padding is in the area budget, and density is checked per region at
   the floorplan with padding on.
 - Routing blockages keep 20% of the M6 and M7 tracks empty over the whole block, in evenly spaced groups, for
-  routes of the level above. Power and clock avoid them too, and the LEF abstract leaves them open.
+  routes of the level above: tracks 20 to 29 of every fifty, counted from the first track of the layer's
+  grid, while a whole group fits. Power and clock avoid them too, and the LEF abstract leaves them open.
 - Clock nets above the leaf buffers are restricted to M6 and M7.
 
-A rules report proves all three on the final database.
+A rules report proves all three on the final database. It builds the expected groups from this rule and
+the track grids and compares them box by box with the database's blockages.
 
 Synthesis and timing closure
 ----------------------------

@@ -44,8 +44,10 @@ balancing buffer taken off the latest clock leaves on the global routes (`runs/c
 ports timed on the global routes as sign-off times them (`runs/closure-08.rst`) and clock gates upsized where
 their registers see the most clock slew (`runs/closure-09.rst`).
 
-Every figure below comes from run release-1.6 unless its source says otherwise. Commits after 061d789
-change documents and records only.
+Every figure below comes from run release-1.6 unless its source says otherwise. Commit 502c9fe changes the
+RTL after release 1.6: `uci_result` now raises `ue_done` in the cycle in which a UE's last transfer is
+accepted, so that a UE done at the ports before a core reset is counted (bench run `reset_done`). The layout
+figures below are those of release 1.6 and do not yet cover that change; the release run on it is under way.
 
 | target | requirement | measured | source |
 |---|---|---|---|
@@ -55,7 +57,7 @@ change documents and records only.
 | core clock skew | at most 80 ps | 76.7 ps SS, 53.0 ps FF (met): registers 198.7 to 267.7 ps, memories 191.0 to 224.3 ps at SS | release-1.6 |
 | clock port skew, slew | signoff's bars | clk_core port skew 31.9 ps at SS against 62.5 ps; clock slew 50.75 ps against 60 ps at TT; clk_iq and clk_apb pass; run closure-09 failed at 61.5 ps before the clock gates were upsized | release-1.6 |
 | data slew | signoff's bars | no pin over 320 ps: worst 282.9 ps at SS, 294.4 ps at FF; capacitance passes | release-1.6 |
-| polar code word, N = 1,024 | at most 5,120 cycles | 4,928 at the ports | bench run `workload` (release-1.6's bench check) |
+| polar code word, N = 1,024 | at most 5,120 cycles | 4,988 at the ports for any single code block whose UE has no earlier record still to fill (4,928 in the workload run); the decoder's own count is 4,909 | bench run `workload`, run polar-cycles-probe (`runs/polar-cycles-probe.rst`) |
 | standard code words | decoded | 25 code words (9 from sionna, 1 segmented, 5 hand-derived polar with parity-check bits, 10 hand-derived (32, O)) decoded by the model and by bench run `standard_codes` | `runs/rtl-freeze.rst` |
 | size | about 50,000 placed instances (estimate); 100,000 cells planned in the limits | 95,599 cells after synthesis, 101,429 standard cells and 18 memories placed (fill, decap and taps not counted) | release-1.6 |
 | outline | 2:1, 52% utilization at the floorplan | 2:1 274.86 x 137.43 um, 51.06% at the floorplan, 53.68% final | release-1.6 |
@@ -136,6 +138,10 @@ Open (each also stands in `signoff/pending`), with the attempts behind each:
   save only 4.5% and miss the cycle requirement, so 4 stays (`runs/synth-01.rst`).
 - Not traced: the IQ clock's latency on the global routes rose by about 44 ps between scratch runs s6 and s7
   with the same IQ tree; its skew and port skew pass (`runs/closure-04.rst`).
+- Found by a probe (run polar-cycles-probe): records keep their order, so a code block waits for an earlier
+  record of its UE that is still being filled. A HARQ-ACK placed after CSI part 1 in the slot does that, and
+  the count at the ports then exceeds 5,120 cycles (5,271 with an 8-bit HARQ-ACK on 40 REs). The decoder's
+  own count is not affected, and the workload's figure, which sign-off reads, is 4,928.
 - Margins are thin: setup +2.1 ps and hold +2.1 ps at the corners where they bind, since the ECO aims at
   2 ps of slack.
 

@@ -48,3 +48,5 @@ closure-11-scratch,768d5d3,"scratch: the trunk pass alone on release 1.5's globa
 closure-11,768d5d3,make signoff on a clean clone from an empty build folder,0.0021,0.0,0.00216,0,0,,101429,"SIGNOFF PASS (27 checks), not a release; trunk session in a session of its own with M2 to M5 blocked outside the trunk pin windows; rules report fails: 11 of 943 trunk nets 11.0 um off M6/M7 (release 1.5: 34, 40.1 um); detailed routing 0 violations, 847,015 um; ECO 58 swaps; clock tree 76.6 ps SS / 53.1 ps FF skew; 2 h 54 min"
 closure-11-strays,061d789,"scratch: the second trunk session (flow/route_trunk_strays.tcl) on closure-11's trunk database, 4 threads",,,,,,,,"10 stray trunk nets 10.5 um to 1 net 1.4 um; 900 violations left, 3 against real shapes (the same as before it); run twice with the same figures"
 release-1.6,061d789,make signoff on a clean clone from an empty build folder,0.0021,0.0,0.00215,0,0,,101429,"SIGNOFF PASS (27 checks); both trunk sessions in the route stage; rules report fails: 2 of 943 trunk nets 1.9 um off M6/M7; setup +2.1 ps SS after 69 ECO swaps (-16.8 ps before); hold +2.1 ps FF, +17.2 ps SS; clock slew 50.75 ps TT; clk_core port skew 31.9 ps; clock tree 76.7 ps SS / 53.0 ps FF skew, insertion 267.7 ps; views read back; .ci/run passed on the same commit (1,578 s); 2 h 56 min"
+polar-cycles-probe,502c9fe,"scratch: top-level testbench with scratch cases of one N = 1,024 code block",,,,,,,,"polar1024_cycles 4,988 on consecutive beats (workload 4,928 in the same build); 5,271 to 13,152 with a HARQ-ACK placed after CSI part 1"
+push-timing-probe,502c9fe,"scratch: apb_regs and the reset synchronizers in a scratch bench, and the top-level testbench at 9 clock phases",,,,,,,,"accepted PUSH 7 clk_apb cycles in every trial; latest end edge 13 after a core reset; APB reset flush ends at edge 6, rejection at edge 8"

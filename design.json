@@ -62,7 +62,6 @@
       "+test=reset_core",
       "+test=reset_short",
       "+test=reset_apb",
-      "+test=reset_done",
       "+test=reset_iq",
       "+test=apb_regs +case=errors",
       "+test=standard_codes"

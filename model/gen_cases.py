@@ -554,8 +554,8 @@ CASE_LIST = [
     ("backpressure", lambda: small_mix(0x60, 600, 6), "Small UEs for runs with throttled streams."),
     ("reset_core", lambda: small_mix(0x70, 700, 4), "Small UEs for the core reset run."),
     ("reset_apb", lambda: small_mix(0x78, 710, 4), "Small UEs for the APB reset run."),
-    ("reset_done", reset_done_case, "Data-only UEs, a polar UE and a HARQ-ACK UE for the run with core "
-                                    "resets right after a UE's last transfer."),
+    ("reset_done", reset_done_case, "Data-only UEs, a polar UE and a HARQ-ACK UE for the resets of the core "
+                                    "reset run right after a UE's last transfer."),
     ("reset_iq", lambda: small_mix(0x80, 720, 3), "Small UEs for the IQ reset run."),
     ("apb_regs", lambda: small_mix(0x88, 730, 3), "Small UEs for the register run."),
     ("standard_codes", standard_codes_case, "Code words from an independent TS 38.212 transmitter and from "

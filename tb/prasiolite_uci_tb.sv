@@ -277,6 +277,7 @@ module prasiolite_uci_tb;
   int slot_valid_pct = 100;
   int ldpc_ready_pct = 100;
   int uci_ready_pct = 100;
+  int uci_ready_budget = -1;
   int iq_valid_pct = 100;
   logic hold_requests = 1'b0;
   logic pause_stream = 1'b0;
@@ -1124,7 +1125,7 @@ module prasiolite_uci_tb;
     int job;
 
     random_uci = xorshift(random_uci);
-    ready = chance(random_uci, uci_ready_pct);
+    ready = chance(random_uci, uci_ready_pct) && uci_ready_budget != 0;
     uci_ready <= ready;
     got = {3'b000, uci_last, uci_data};
 
@@ -1159,6 +1160,9 @@ module prasiolite_uci_tb;
                  job_ue[job], polar_cycles_last);
       end
       uci_taken++;
+      if (uci_ready_budget > 0) begin
+        uci_ready_budget--;
+      end
       job_uci_left[job]--;
       settle_job(job);
       uci_was_pending = 1'b0;
@@ -2177,7 +2181,66 @@ module prasiolite_uci_tb;
     queue_full_check(plain);
     wait_settled("the queue check");
     run_cases("the faulty descriptors and streams");
+    crc_fail_while_stalled();
     final_checks(5'h1F);
+  endtask
+
+  // crc_fail comes when the failed record's header enters the result port's output stage, so it is set
+  // while the record still waits at a stalled port
+  task automatic crc_fail_while_stalled();
+    int ue;
+    int job;
+    logic [31:0] data;
+    logic error;
+
+    ue = -1;
+    for (int u = 0; u < ue_total; u++) begin
+      if (ue < 0 && ue_csi1_crc_fail[u] && !ue_range_bad[u] && ue_uci_count[u] > 0 &&
+          uci_mem[ue_uci_offset[u]][9:8] == 2'd0) begin
+        ue = u;
+      end
+    end
+    require(ue >= 0, "a CSI part 1 CRC failure behind a HARQ-ACK record of its UE");
+    if (failed) begin
+      return;
+    end
+    wait_settled("the traffic before the stalled result port");
+    @(negedge clk_apb);
+    apb_idle(20);
+    write_ok(ADDR_IRQ_STATUS, 32'h1F);
+    read_expect(ADDR_IRQ_STATUS, 32'h0, 32'h1F, "IRQ_STATUS before the stalled result port");
+    irq_clear_time = $realtime;
+    uci_ready_pct = 100;
+    uci_ready_budget = 0;
+    job = job_count;
+    push_case_ue(ue);
+    while (!(job_ldpc_left[job] == 0 && job_responses_left[job] == 0) && !failed) begin
+      @(negedge clk_core);
+    end
+    repeat (3000) @(negedge clk_core);
+    @(negedge clk_apb);
+    apb_read(ADDR_IRQ_STATUS, data, error);
+    if (error || data[CAUSE_CRC_FAIL]) begin
+      fail($sformatf("IRQ_STATUS %h with crc_fail while the HARQ-ACK record of UE %0d fills the stalled result port", data, ue));
+    end
+
+    // take the HARQ-ACK header only, which leaves one word of room
+    uci_ready_budget = 1;
+    while (uci_taken == job_uci_first[job] && !failed) begin
+      @(negedge clk_core);
+    end
+    repeat (100) @(negedge clk_core);
+    @(negedge clk_apb);
+    apb_read(ADDR_IRQ_STATUS, data, error);
+    if (uci_taken != job_uci_first[job] + 1) begin
+      fail($sformatf("%0d words of UE %0d accepted at the stalled result port, expected 1", uci_taken - job_uci_first[job], ue));
+    end
+    if (error || !data[CAUSE_CRC_FAIL]) begin
+      fail($sformatf("IRQ_STATUS %h without crc_fail while UE %0d's failed record waits at the stalled result port", data, ue));
+    end
+    $display("bench: crc_fail set while UE %0d's failed record waits at the stalled result port", ue);
+    uci_ready_budget = -1;
+    wait_settled("the UE whose failed record waited");
   endtask
 
   task automatic test_backpressure();
@@ -2370,6 +2433,14 @@ module prasiolite_uci_tb;
     flush_ready_delay = 0;
     push_case_ue(decode_target);
     final_checks(5'h1F);
+
+    // resets right after a UE's last transfer, on a case of their own
+    if (!failed) begin
+      load_case("reset_done");
+    end
+    if (!failed) begin
+      test_reset_done();
+    end
   endtask
 
   // Core reset of four cycles between two APB rising edges, so that APB never samples it

@@ -15,7 +15,7 @@ if [ -f design.json ]; then
 else
   design_files=($(ls rtl/*_pkg.sv) $(ls rtl/*.sv | grep -v '_pkg\.sv$'))
   runs=("+test=workload" "+test=rm_sizes" "+test=polar_sizes" "+test=part2_rank" "+test=errors"
-        "+test=backpressure" "+test=reset_core" "+test=reset_short" "+test=reset_apb" "+test=reset_done" "+test=reset_iq"
+        "+test=backpressure" "+test=reset_core" "+test=reset_short" "+test=reset_apb" "+test=reset_iq"
         "+test=apb_regs +case=errors" "+test=standard_codes")
   period=1.25
 fi

@@ -46,7 +46,7 @@ their registers see the most clock slew (`runs/closure-09.rst`).
 
 Every figure below comes from run release-1.6 unless its source says otherwise. Commit 502c9fe changes the
 RTL after release 1.6: `uci_result` now raises `ue_done` in the cycle in which a UE's last transfer is
-accepted, so that a UE done at the ports before a core reset is counted (bench run `reset_done`). The layout
+accepted, so that a UE done at the ports before a core reset is counted (bench run `reset_core`). The layout
 figures below are those of release 1.6 and do not yet cover that change; the release run on it is under way.
 
 | target | requirement | measured | source |

@@ -14,7 +14,9 @@ source $::env(PROJECT_DIR)/scripts/product_rules.tcl
 
 # Find the clock trunk nets
 # A trunk net drives only buffers and inverters of a tree. The search starts at every clock
-# source and again behind every clock gate.
+# source and again behind every clock gate. A net with its driver alone has nothing to route, and the
+# detailed router stops on its pin (DRT-0222), so it is left out; the side moves of the clock tree can
+# leave a tree's root buffer so.
 proc trunk_cell { inst } {
   set lib_cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
   return [expr { $lib_cell != "" && ([get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]) }]
@@ -54,7 +56,7 @@ while { [llength $queue] > 0 } {
       }
     }
   }
-  if { $trunk } {
+  if { $trunk && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
     lappend trunks $net
   }
 }

@@ -57,6 +57,7 @@ export MIN_CLK_ROUTING_LAYER = M6
 # Placement
 export PRE_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place_post.tcl
+export POST_RESIZE_TCL       = $(PROJECT_DIR)/flow/resize_post.tcl
 export PLACE_DENSITY         = 0.62
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -27,7 +27,8 @@ SYNTH_INPUTS = $(FLOW_VERILOG) $(FLOW_SDC) <(sed '/^\# Floorplan/,$$d' flow/conf
 FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth flow/config.mk flow/layer_rc.tcl flow/floorplan_post.tcl \
   flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/floorplan_checks.tcl \
   scripts/product_rules.tcl
-PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/config.mk flow/place_pre.tcl flow/place_post.tcl scripts/scan_stitch.tcl \
+PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/config.mk flow/place_pre.tcl flow/place_post.tcl flow/resize_post.tcl \
+  scripts/scan_stitch.tcl \
   constraints/*.sdc scripts/product_rules.tcl
 PLACE_REPORT_INPUTS = $(FLOW_STAMPS)/place flow/place_report.tcl flow/layout_image.py
 

@@ -74,8 +74,8 @@ ci: model-test cases-check
 	( $(MAKE) signoff-function SIGNOFF_CORES=$(CI_SIGNOFF_CORES) > build/ci-signoff-function.log 2>&1; \
 	  echo $$? > build/ci-signoff-function.status; \
 	  echo "ci: sign-off groups done after $$((SECONDS - start)) s" ) & \
-	$(MAKE) check-floorplan early; flow_status=$$?; \
-	echo "ci: flow through global placement, early sign-off and floorplan check done after $$((SECONDS - start)) s"; \
+	$(MAKE) check-floorplan checks-placed early; flow_status=$$?; \
+	echo "ci: flow through global placement, floorplan, scan and supply checks and early sign-off done after $$((SECONDS - start)) s"; \
 	wait; \
 	cat build/ci-signoff-function.log; \
 	function_status=$$(cat build/ci-signoff-function.status 2>/dev/null || echo 1); \

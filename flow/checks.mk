@@ -5,6 +5,7 @@ FINAL_DB       ?= $(CHECKS_RESULTS)/6_final.odb
 CTS_DB         ?= $(CHECKS_RESULTS)/4_cts.odb
 FLOORPLAN_DB   ?= $(CHECKS_RESULTS)/2_floorplan.odb
 SCAN_DB        ?= $(FINAL_DB)
+SUPPLY_DB      ?= $(FINAL_DB)
 RULES_GROUPS_DB ?= $(FLOORPLAN_DB)
 CTS_SPEF       ?=
 CHECKS_WORK    ?= build/checks
@@ -12,7 +13,8 @@ CLOCK_CORNERS  ?= slow fast
 CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
 CHECK_TARGETS = check-utilization check-clock-pins check-clock-tree check-vt-mix check-pins check-macros \
-  check-scan check-scan-shift
+  check-scan check-scan-shift check-supply
+PLACED_CHECK_TARGETS = check-scan check-supply
 
 # Take each corner's Liberty list from the platform, as the flow reads it
 # Expanded only where a recipe uses it.
@@ -28,7 +30,7 @@ define run_check
 	  grep --line-buffered -E '^($(2)|Error|\[ERROR)' || { echo "$(1): FAIL, see $(CHECKS_WORK)/$(1).log"; exit 1; }
 endef
 
-.PHONY: checks $(CHECK_TARGETS) rules-groups
+.PHONY: checks checks-placed $(CHECK_TARGETS) rules-groups
 
 # Run every check, and fail at the end if one failed
 checks:
@@ -38,6 +40,19 @@ checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "checks: FAIL,$$failed"; exit 1; fi; \
 	echo "checks: all passed"
+
+# Run the scan and supply checks on the placed database, and fail at the end if one failed
+# The chains are stitched at global placement, so CI holds them there with the scripts that make
+# checks runs on the final database.
+checks-placed: place
+	@failed=""; \
+	for target in $(PLACED_CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $$target CHECKS_WORK=$(CHECKS_WORK)/placed \
+	    SCAN_DB=$(FLOW_RESULTS)/3_4_place_resized.odb SUPPLY_DB=$(FLOW_RESULTS)/3_4_place_resized.odb || \
+	    failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks-placed: FAIL,$$failed"; exit 1; fi; \
+	echo "checks-placed: all passed"
 
 check-utilization:
 	$(call run_check,$@,Utilization,FINAL_DB=$(FINAL_DB) FLOORPLAN_DB=$(FLOORPLAN_DB) \
@@ -68,6 +83,9 @@ check-macros:
 
 check-scan:
 	$(call run_check,$@,Scan check,SCAN_DB=$(SCAN_DB) openroad -no_splash -exit scripts/check_scan.tcl)
+
+check-supply:
+	$(call run_check,$@,Supply check,SUPPLY_DB=$(SUPPLY_DB) openroad -no_splash -exit scripts/check_supply.tcl)
 
 check-scan-shift:
 	$(call run_check,$@,scan shift,SCAN_DB=$(SCAN_DB) SCAN_SIM_DIR=$(CHECKS_WORK)/scan_shift \

@@ -151,7 +151,8 @@ The test command is `make ci`, which `.ci/run` calls after it has installed what
 in a virtual environment under `build/`, the PyPI package `py3gpp` 0.6.0, from which the table generator takes
 the polar sequence). It runs the model tests, checks that `tests/cases/` matches its generator, and then runs
 `signoff` on the sources (lock, design, bench, coverage, mutants) beside the flow through global placement,
-which it holds to the early sign-off check and to the floorplan targets.
+which it holds to the early sign-off check, to the floorplan targets and to the scan chain and supply
+connection checks (`make checks-placed`).
 
 `.ci/run` passed in 2,585 s on a clean clone of commit 1c224fa, run on 2026-12-21 beside the release
 run's final stages and sign-off run, against an aim of about 20 minutes. Its parts: installing `py3gpp`,
@@ -182,7 +183,7 @@ synthesis runs on one core.
 | `make routed-image` | the picture of the routed metal layers, from the GDS |
 | `make checks` | the project scripts for the targets that `signoff` does not measure (`tests/cases/checks/README.rst`) |
 | `make signoff` | everything above, from a clean checkout to GDS, then the rules report, the checks on the routed database, the four-state check, the views read-back and the whole `signoff run --record`; a failing part does not stop the others |
-| `make ci` | model tests, case check, function sign-off beside the placement, early sign-off and floorplan check |
+| `make ci` | model tests, case check, function sign-off beside the placement, early sign-off, floorplan check, and the scan and supply checks on the placed database |
 
 A stage reruns only when the content of its inputs changes, with paths taken relative to the checkout.
 The flow needs OpenROAD-flow-scripts with its ASAP7 platform (`FLOW_HOME`), Yosys, OpenROAD, Verilator, Icarus

@@ -19,7 +19,7 @@ GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts <(sed '/^\# Final report/,$$d' flow/con
 ROUTE_INPUTS = $(FLOW_STAMPS)/global-route flow/route_trunks.tcl flow/route_trunk_strays.tcl \
   flow/route_pre_detail.tcl scripts/product_rules.tcl \
   <(echo detailed routing threads $(ROUTE_CORES))
-ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco_extract.tcl flow/eco.tcl constraints/*.sdc /opt/signoff/sdc.tcl \
+ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco_extract.tcl flow/eco_skew.tcl flow/eco.tcl constraints/*.sdc /opt/signoff/sdc.tcl \
   <(sed '/^\# Final report/,$$d' flow/config_backend.mk) <(echo eco threads $(FLOW_CORES))
 FINAL_INPUTS = $(FLOW_STAMPS)/eco flow/config_backend.mk flow/final_pre.tcl flow/final_report.tcl \
   flow/cts_report.tcl
@@ -81,6 +81,8 @@ eco: route
 	$(call flow_stage,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/5_route.odb,\
 	  $(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_eco_extract && \
 	  grep -q "^ECO extraction: done" $(FLOW_LOGS)/5_3_eco_extract.log && \
+	  $(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco_skew.tcl RUN_LOG_NAME_STEM=5_3_skew CORNERS=slow && \
+	  grep -q "^Clock skew ECO: done" $(FLOW_LOGS)/5_3_skew.log && \
 	  $(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_3_eco && \
 	  grep -q "^ECO: done" $(FLOW_LOGS)/5_3_eco.log)
 

@@ -6,7 +6,7 @@
 # the changed nets of a buffering ECO again cost more slack than it repaired).
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+load_design 5_3_skew.odb 5_route.sdc
 set ::eco_block [ord::get_db_block]
 
 # Read the routed parasitics into every corner

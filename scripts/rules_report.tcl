@@ -390,7 +390,8 @@ proc clock_cell_kind { inst } {
 
 # Collect the trunk nets of every clock
 # A trunk net drives only buffers and inverters of the tree. Nets that reach a register, a
-# memory or a clock gate are leaf nets, and a clock gate's output starts a new branch.
+# memory or a clock gate are leaf nets, and a clock gate's output starts a new branch. A net with
+# its driver alone has no route and is named apart.
 set trunks {}
 set leaves 0
 set queue {}
@@ -426,7 +427,9 @@ while { [llength $queue] > 0 } {
       }
     }
   }
-  if { $trunk } {
+  if { $trunk && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+    note "clock net with its driver alone, nothing to route: [$net getName]"
+  } elseif { $trunk } {
     lappend trunks $net
   } else {
     incr leaves

@@ -192,6 +192,44 @@ for { set round 1 } { $round <= 8 } { incr round } {
   }
 }
 
+# Speed up the drivers of pins over the slew target
+# Slew repair ends at the global routes, and a routed wire can still take a pin over sign-off's limit
+# of 320 ps at SS. The SLVT copy of the driver drives the same wire harder, and it goes back if that
+# opens a hold miss.
+set slew_target 310.0
+set slew_drivers [dict create]
+foreach pin [get_pins -hierarchical *] {
+  if { [get_property $pin direction] != "input" } {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if { ![string is double -strict $slew] || $slew * $to_ps <= $slew_target } {
+    continue
+  }
+  foreach other [get_pins -of_objects [get_nets -of_objects $pin]] {
+    if { [get_property $other direction] == "output" } {
+      dict set slew_drivers [get_full_name [get_cells -of_objects $other]] \
+        [format "%s at %.1f ps" [get_full_name $pin] [expr { $slew * $to_ps }]]
+    }
+  }
+}
+set slew_swapped 0
+dict for {name reason} $slew_drivers {
+  set inst [$::eco_block findInst $name]
+  if { $inst == "NULL" || [vt_of $inst] == "SL" || ![swap_vt $inst SL] } {
+    puts "ECO: slew, $name kept for $reason"
+    continue
+  }
+  if { [worst_slack $inst min] < $hold_target } {
+    replace_cell $name $::eco_first($name)
+    puts "ECO: slew, $name back for hold, for $reason"
+    continue
+  }
+  incr slew_swapped
+  puts "ECO: slew, $name to SLVT for $reason"
+}
+puts "ECO: slew, $slew_swapped of [dict size $slew_drivers] drivers of pins over $slew_target ps to SLVT"
+
 # List the swaps
 set listing [open $::env(REPORTS_DIR)/5_3_eco_swaps.txt w]
 set count 0

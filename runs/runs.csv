@@ -50,3 +50,4 @@ closure-11-strays,061d789,"scratch: the second trunk session (flow/route_trunk_s
 release-1.6,061d789,make signoff on a clean clone from an empty build folder,0.0021,0.0,0.00215,0,0,,101429,"SIGNOFF PASS (27 checks); both trunk sessions in the route stage; rules report fails: 2 of 943 trunk nets 1.9 um off M6/M7; setup +2.1 ps SS after 69 ECO swaps (-16.8 ps before); hold +2.1 ps FF, +17.2 ps SS; clock slew 50.75 ps TT; clk_core port skew 31.9 ps; clock tree 76.7 ps SS / 53.0 ps FF skew, insertion 267.7 ps; views read back; .ci/run passed on the same commit (1,578 s); 2 h 56 min"
 polar-cycles-probe,502c9fe,"scratch: top-level testbench with scratch cases of one N = 1,024 code block",,,,,,,,"polar1024_cycles 4,988 on consecutive beats (workload 4,928 in the same build); 5,271 to 13,152 with a HARQ-ACK placed after CSI part 1"
 push-timing-probe,502c9fe,"scratch: apb_regs and the reset synchronizers in a scratch bench, and the top-level testbench at 9 clock phases",,,,,,,,"accepted PUSH 7 clk_apb cycles in every trial; latest end edge 13 after a core reset; APB reset flush ends at edge 6, rejection at edge 8"
+release-1.7,170007d,"make signoff on a clean clone from an empty build folder, in four invocations as the release's commits came",0.0074,0.0,0.00225,0,0,,101984,"SIGNOFF PASS (27 checks); ue_done RTL change; ECO skew session 84.8 to 75.8 ps and slew step 323.3 to 305.9 ps; setup +7.4 ps SS after 121 swaps (-25.8 ps before); hold +2.3 ps FF; clock slew 59.19 ps; clk_core port skew 37.6 ps; rules report fails: 2 of 758 trunk nets 2.1 um off M6/M7; views read back"

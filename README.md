@@ -11,69 +11,74 @@ ASAP7 at 800 MHz, with 18 SRAM macros.
 
 ![Routed design](runs/routed.png)
 
-The picture is the final database of release 1.6 (run release-1.6), drawn from its GDS by the script of
+The picture is the final database of release 1.7 (run release-1.7), drawn from its GDS by the script of
 `make routed-image`: M1 to M7 only (M2 light blue, M3 green, M4 orange, M5 red, M6 blue, M7 purple), with the
 memories as white blocks and the IQ band's M6 wires along the south edge, over the south memory row. The
-placed picture `runs/placed.png` is the same placement (releases 1.1 to 1.6 share it byte for byte).
+placed picture `runs/placed.png` is the same placement (release 1.7; releases 1.1 to 1.6 shared an earlier
+one).
 
 ## Status
 
-**Release 1.6 is built and tagged `v1.6` on commit 061d789, and `signoff` passes on it: SIGNOFF PASS, 27
-checks passed.** `make signoff` on a clean clone of 061d789 from an empty build folder (run release-1.6,
-`runs/release-1.6.rst`, 2 h 57 min) built every stage from synthesis to GDS, the ECO, the views, the rules
-report and the project checks. The block is still not done by the requirements' bar, which also asks for a
-clean rules report: the clock trunk rule fails, with 2 trunk nets leaving M6 and M7 for 1.9 um (release 1.5:
-34 nets, 40.1 um), so `make signoff` exits with an error. Every other rule, every project check and the views
-read-back pass. `signoff run --release` was not run, since the pending list holds the rules report.
+**Release 1.7 is built and tagged `v1.7` on commit 170007d (branch `release-1.7`, merged into main), and
+`signoff` passes on it: SIGNOFF PASS, 27 checks passed.** `make signoff` on a clean clone with an empty build
+folder built every stage from synthesis to GDS, the ECO, the views, the rules report and the project checks
+(run release-1.7, `runs/release-1.7.rst`). It ran in four invocations in that folder as the release's
+commits came (502c9fe, d354454, 92dcf3f, 170007d), each stage rerunning only where its inputs changed. The
+block is still not done by the requirements' bar, which also asks for a clean rules report: the clock trunk
+rule fails, with 2 trunk nets leaving M6 and M7 for 2.1 um, so `make signoff` exits with an error. Every
+other rule, every project check and the views read-back pass. `signoff run --release` was not run, since
+the pending list holds the rules report.
 
-Release 1.6 routes the clock trunks in two sessions of their own before the rest (`runs/closure-11.rst`).
-The first blocks M2 to M5 outside a window round each trunk pin; the detailed router reads a session's
-blockages only at its first call, which is why earlier trunk passes inside the detailed-routing session
-could not use them. The windows are common to all trunk nets, so the second session takes the nets that
-still joined pins through another net's window and reroutes them with M2 to M5 blocked outside their own
-windows. The stray trunk wire went from 34 nets and 40.1 um (release 1.5) to 11 nets and 11.0 um with the
-first session (run closure-11, commit 768d5d3) and to 2 nets and 1.9 um with both.
+Release 1.7 carries an RTL change: `uci_result` raises `ue_done` in the cycle in which a UE's last transfer
+is accepted, so that a UE done at the ports before a core reset is counted (bench run `reset_core`). Its
+layout adds a clock skew session to the ECO stage, which slows the buffers of memories that arrive more than
+80 ps ahead of the latest register at SS (84.8 to 75.8 ps on this layout), and a slew step that moves the
+drivers of pins over 310 ps at SS to SLVT (323.3 to 305.9 ps). Both only swap threshold voltages on the
+routed database.
 
-Releases 1.0 (tag `v1.0`, commit ce47577) to 1.5 (`v1.5`, 84aa3d9) stay available; 1.1 (`v1.1`, 544dea4),
-1.2 (`v1.2`, 43053ff), 1.3 (`v1.3`, eea7ac2) and 1.4 (`v1.4`, 35c8a6c) lie between. Releases 1.4 and 1.5
-also passed sign-off, with 65 and 34 stray trunk nets. Against release 1.2, the later releases closed setup
-(-19.2 to +2.1 ps), hold (-3.4 to +2.1 ps at FF), clk_core port skew (74.0 to 31.9 ps), clock slew (95.5 to
-50.75 ps), data slew and the core clock skew (130.8 to 76.7 ps), through an ECO stage that swaps threshold
-voltages on the routed database, a clock-gate clone for registers that the sides step moved far, one
-balancing buffer taken off the latest clock leaves on the global routes (`runs/closure-04.rst`), the input
-ports timed on the global routes as sign-off times them (`runs/closure-08.rst`) and clock gates upsized where
-their registers see the most clock slew (`runs/closure-09.rst`).
+Commits after 170007d on main change CI, checks and documents, and one flow step: commit 6672d88 ends the
+resize step with `global_connect`, since the new supply check found the 35 buffers of `repair_design` without
+supply connections on the placed database. Release 1.7 was built without it. Its clock-tree stage connects
+those pins itself, and a scratch detailed placement with them connected gave the same DEF as the release's,
+so the release layout is the one that the flow now builds. Every figure below comes from run release-1.7
+unless its source says otherwise.
 
-Every figure below comes from run release-1.6 unless its source says otherwise. Commit 502c9fe changes the
-RTL after release 1.6: `uci_result` now raises `ue_done` in the cycle in which a UE's last transfer is
-accepted, so that a UE done at the ports before a core reset is counted (bench run `reset_core`). The layout
-figures below are those of release 1.6 and do not yet cover that change; the release run on it is under way.
+Releases 1.0 (tag `v1.0`, commit ce47577) to 1.6 (`v1.6`, 061d789) stay available; 1.1 (`v1.1`, 544dea4),
+1.2 (`v1.2`, 43053ff), 1.3 (`v1.3`, eea7ac2), 1.4 (`v1.4`, 35c8a6c) and 1.5 (`v1.5`, 84aa3d9) lie between.
+Releases 1.4 to 1.6 also passed sign-off, with 65, 34 and 2 stray trunk nets. Against release 1.2, the later
+releases closed setup, hold, clk_core port skew, clock slew, data slew and the core clock skew, through an
+ECO stage that swaps threshold voltages on the routed database, a clock-gate clone for registers that the
+sides step moved far, one balancing buffer taken off the latest clock leaves on the global routes
+(`runs/closure-04.rst`), the input ports timed on the global routes as sign-off times them
+(`runs/closure-08.rst`), clock gates upsized where their registers see the most clock slew
+(`runs/closure-09.rst`), and the clock trunks routed in sessions of their own (`runs/closure-11.rst`).
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock | 800 MHz at SS, 0.63 V, 100 C | +2.1 ps WNS at SS in `func` (met), worst `u_polar.active[3]` to `u_polar.stage4[4][1]`; -16.8 ps on 8 endpoints before the ECO stage; `shift` meets setup | release-1.6 |
-| hold | met at SS and FF | +2.1 ps at FF and +17.2 ps at SS, in both modes (met) | release-1.6 |
-| core clock insertion delay | at most 350 ps | 267.7 ps SS, 183.2 ps FF by the project script on the final database with its SPEF | release-1.6 |
-| core clock skew | at most 80 ps | 76.7 ps SS, 53.0 ps FF (met): registers 198.7 to 267.7 ps, memories 191.0 to 224.3 ps at SS | release-1.6 |
-| clock port skew, slew | signoff's bars | clk_core port skew 31.9 ps at SS against 62.5 ps; clock slew 50.75 ps against 60 ps at TT; clk_iq and clk_apb pass; run closure-09 failed at 61.5 ps before the clock gates were upsized | release-1.6 |
-| data slew | signoff's bars | no pin over 320 ps: worst 282.9 ps at SS, 294.4 ps at FF; capacitance passes | release-1.6 |
+| core clock | 800 MHz at SS, 0.63 V, 100 C | +7.4 ps WNS at SS in `func` (met); -25.8 ps on 20 endpoints before the ECO stage; `shift` meets setup | release-1.7 |
+| hold | met at SS and FF | +2.3 ps at FF and +20.1 ps at SS (met) | release-1.7 |
+| core clock insertion delay | at most 350 ps | 277.1 ps SS, 191.6 ps FF by the project script on the final database with its SPEF | release-1.7 |
+| core clock skew | at most 80 ps | 75.8 ps SS, 56.8 ps FF (met): registers 209.6 to 277.1 ps, memories 201.3 to 232.4 ps at SS; 84.8 ps before the ECO's skew session | release-1.7 |
+| clock port skew, slew | signoff's bars | clk_core port skew 37.6 ps at SS against 62.5 ps; clock slew 59.19 ps against 60 ps; clk_iq and clk_apb pass | release-1.7 |
+| data slew | signoff's bars | no pin over 320 ps: worst 305.9 ps at SS, 276.8 ps at FF; capacitance passes | release-1.7 |
 | polar code word, N = 1,024 | at most 5,120 cycles | 4,988 at the ports for any single code block whose UE has no earlier record still to fill (4,928 in the workload run); the decoder's own count is 4,909 | bench run `workload`, run polar-cycles-probe (`runs/polar-cycles-probe.rst`) |
 | standard code words | decoded | 25 code words (9 from sionna, 1 segmented, 5 hand-derived polar with parity-check bits, 10 hand-derived (32, O)) decoded by the model and by bench run `standard_codes` | `runs/rtl-freeze.rst` |
-| size | about 50,000 placed instances (estimate); 100,000 cells planned in the limits | 95,599 cells after synthesis, 101,429 standard cells and 18 memories placed (fill, decap and taps not counted) | release-1.6 |
-| outline | 2:1, 52% utilization at the floorplan | 2:1 274.86 x 137.43 um, 51.06% at the floorplan, 53.68% final | release-1.6 |
-| static IR drop | at most 3% per rail | 1.99% (14.0 mV) on VDD, 1.77% on VSS at TT with the workload's activity and 2 mW a memory | release-1.6 |
-| power | estimate | 123.3 mW at TT on the workload (memories at their stated figures only) | release-1.6 |
-| routing | clean | 0 opens, 0 shorts, 0 violations, 847,009 um of wire | release-1.6 |
-| DRC | no class of error beyond a stock block's | clean: 0 violations of the 258 rules run, beside the markers of the rules that stock blocks break too | release-1.6 |
-| reserved M6 and M7 tracks | empty | 0 of 3,606,744 routed boxes in a reserved group | rules report, release-1.6 |
-| padding | one site each side | 0 of 30,186 padded cells without a free site | rules report, release-1.6 |
-| clock trunk layers | M6 and M7 only | 2 of 943 trunk nets with 1.9 um off M6 and M7 (failing; release 1.5: 34 nets, 40.1 um; release 1.4: 65 nets, 285.1 um) | rules report, release-1.6 |
-| SLVT share | at most 35% of cells | 15.19% of the cells | checks on release-1.6 |
-| scan | 16 chains balanced within one flop, two domain changes | 16 chains of 758 to 759 flops over 12,132 flops, two domain changes through lockup latches; shift simulation passes through every chain | checks on release-1.6 |
-| global routing | no overflow | 0 overflow | release-1.6 |
-| coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | release-1.6, CI |
-| mutants | 85% overall, 70% in control logic | 90% overall (27 of 30), 95% in control logic | release-1.6, CI |
-| final netlist matches the RTL | sign-off's `rtl` and `equiv` checks | pass | release-1.6 |
+| size | about 50,000 placed instances (estimate); 100,000 cells planned in the limits | 94,478 cells after synthesis, 101,984 standard cells and 18 memories in the final database (fill, decap and taps not counted) | release-1.7 |
+| outline | 2:1, 52% utilization at the floorplan | 2:1 274.86 x 137.43 um, 50.51% at the floorplan, 53.54% final | release-1.7 |
+| static IR drop | at most 3% per rail | 1.99% (14.0 mV) on VDD, 1.77% on VSS at TT with the workload's activity and 2 mW a memory | release-1.7 |
+| power | estimate | 122.6 mW at TT on the workload (memories at their stated figures only) | release-1.7 |
+| routing | clean | 0 violations, 836,381 um of wire | release-1.7 |
+| DRC | no class of error beyond a stock block's | clean: 0 violations of the 258 rules run, beside the markers of the rules that stock blocks break too | release-1.7 |
+| reserved M6 and M7 tracks | empty, 20% in evenly spaced groups | 129 groups, each matching the rule built from the track grids; 0 of 3,580,670 routed boxes in a group | rules report, release-1.7 |
+| padding | one site each side | 0 of 29,379 padded cells without a free site | rules report, release-1.7 |
+| clock trunk layers | M6 and M7 only | 2 of 758 trunk nets with 2.1 um off M6 and M7, both added by the full detailed routing (failing; release 1.6: 2 nets, 1.9 um; release 1.5: 34 nets, 40.1 um) | rules report, release-1.7 |
+| SLVT share | at most 35% of cells | 15.72% of the cells | checks on release-1.7 |
+| scan | 16 chains balanced within one flop, two domain changes | 16 chains of 758 to 759 flops over 12,130 flops, two domain changes through lockup latches; shift simulation passes through every chain | checks on release-1.7 |
+| supply connections | every instance | 0 of 524,370 supply pins open on the final database | supply check on release-1.7, CI on the placed database |
+| global routing | no overflow | 0 overflow | release-1.7 |
+| coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | release-1.7, CI |
+| mutants | 85% overall, 70% in control logic | 90% overall (27 of 30), 95% in control logic | release-1.7, CI |
+| final netlist matches the RTL | sign-off's `rtl` and `equiv` checks | pass | release-1.7 |
 
 ## What is closed and what is open
 
@@ -89,23 +94,27 @@ Closed:
   `runs/rtl-freeze.rst`, with the one change after it (the standard tables and the (32, O) decoder's
   mapping), made for a functional defect and shown by tests that failed first.
 - Top-level testbench: twelve runs pass; signoff's bench, coverage and mutants checks pass and run in CI.
+  DONE_COUNT and `ue_done` are expected exactly for every UE done at the ports before a core reset, in queue
+  order, and run `reset_core` resets the core one to three cycles after a UE's last transfer (data last,
+  record last, and five UEs ending together); it failed on the RTL before commit 502c9fe. Run `errors`
+  requires `crc_fail` set while the failed record waits at a stalled result port.
   The four-state reset check (`make x-check`) passes and is part of `make signoff`.
 - Constraints by mode, synthesis with every flop named after its register and arrays mapped as sign-off
   reads them (`runs/synth-02.rst`), scan-flop swap, product rules, floorplan, memory and pin placement,
-  power grid, global placement, scan stitching and resizing, with the early sign-off check and the
-  floorplan check in CI.
-- Releases 1.0 to 1.6: each the final routed database, GDS and every hand-off view from one `make signoff`
-  on a clean clone (release 1.6 and run closure-11 from an empty build folder; releases 1.2 to 1.5 on build
-  folders whose earliest stages had the same inputs), the views read back, routing, DRC, LVS by tracing, IR
-  drop and power passing.
-- Sign-off: SIGNOFF PASS on release 1.6 (and on releases 1.4 and 1.5), all 27 checks that apply.
-- Setup and hold at SS and FF in both modes (release-1.6): the ECO stage swaps cells between SLVT, LVT and
-  RVT on the extracted routed database, which moves no wire (`runs/closure-04.rst`); 69 swaps took setup
-  from -16.8 to +2.1 ps, and sign-off read the same figures. The global-route stage times the input ports
+  power grid, global placement, scan stitching and resizing, with the early sign-off check, the floorplan
+  check, the scan chain check and the supply connection check on the placed database in CI.
+- Releases 1.0 to 1.7: each the final routed database, GDS and every hand-off view from `make signoff` on a
+  clean clone (releases 1.6 and 1.7 and run closure-11 from an empty build folder; releases 1.2 to 1.5 on
+  build folders whose earliest stages had the same inputs), the views read back, routing, DRC, LVS by
+  tracing, IR drop and power passing.
+- Sign-off: SIGNOFF PASS on release 1.7 (and on releases 1.4 to 1.6), all 27 checks that apply.
+- Setup and hold at SS and FF in both modes (release-1.7): the ECO stage swaps cells between SLVT, LVT and
+  RVT on the extracted routed database, which moves no wire (`runs/closure-04.rst`); 119 swaps took setup
+  from -25.8 to +7.4 ps, and sign-off read the same figures. The global-route stage times the input ports
   from the mean clock arrival on its routes and gives their paths 15 ps of extra hold margin
   (`runs/closure-08.rst`, `runs/closure-09.rst`).
-- Core clock insertion delay and skew (267.7 ps, 76.7 ps SS), clk_core port skew and clock slew
-  (release-1.6): clock sinks and tree buffers that a memory cuts off move to their side
+- Core clock insertion delay and skew (277.1 ps, 75.8 ps SS), clk_core port skew and clock slew
+  (release-1.7): the ECO stage's skew session slows the buffers of early memories (84.8 to 75.8 ps), clock sinks and tree buffers that a memory cuts off move to their side
   (`runs/closure-03.rst`), far registers get a clock-gate clone of their own, the latest leaves lose a
   balancing buffer on the global routes (`runs/closure-04.rst`), and clock gates whose registers see over
   65 ps of slew at SS on the global routes take the next size (`runs/closure-09.rst`).
@@ -113,14 +122,16 @@ Closed:
   repair, which had left release 1.3's failing net at 289 ps against the stage's 224 ps target
   (`runs/release-1.4.rst`). A repeater placed on the routed database instead could not be routed over the
   kept wires (177 violations, `runs/closure-04.rst`).
-- Reserved tracks and padding clean.
+- Reserved tracks and padding clean, and the reserved groups compared box by box with the rule built from the
+  track grids (129 of 129 matching; `tests/cases/checks/reserved_groups.sh` sees a moved and a missing group
+  fail).
 - Project scripts for the targets that `signoff` does not measure (`make checks`, `make rules`), each seen
   to fail on a changed copy of a database (`tests/cases/checks/`, `tests/cases/views/`).
 
 Open (each also stands in `signoff/pending`), with the attempts behind each:
 
-- Clock trunk layers, in the rules report: 2 of 943 trunk nets with 1.9 um off M6 and M7 in release 1.6
-  (34 nets, 40.1 um in release 1.5; 65 nets, 285.1 um in release 1.4). Attempts: a double-width trunk rule (route-02),
+- Clock trunk layers, in the rules report: 2 of 758 trunk nets with 2.1 um off M6 and M7 in release 1.7
+  (2 of 943, 1.9 um in release 1.6; 34 nets, 40.1 um in release 1.5; 65 nets, 285.1 um in release 1.4). Attempts: a double-width trunk rule (route-02),
   trees on the ports' nets only at minimum width and double spacing (route-05), trunk guides lifted to M6
   and M7 (`runs/closure-02.rst`, `runs/closure-03.rst`: 1,271.1 to 245.3 um), trunk guides opened round the
   reserved groups (`runs/closure-05.rst`, `runs/closure-06.rst`: 82.9 um at best), and, in the flow since
@@ -129,11 +140,13 @@ Open (each also stands in `signoff/pending`), with the attempts behind each:
   `runs/closure-09.rst`: runs cts-z1 and cts-z2, the second 56 nets and 145.6 um), and, in the flow since
   commits 768d5d3 and 061d789, the trunks routed in sessions of their own with M2 to M5 blocked outside
   their pin windows, then the nets that stray again outside their own windows (`runs/closure-11.rst`: 11
-  nets, 11.0 um with the first session; 2 nets, 1.9 um with both). What is left: `clkdelay_net_68019812`,
-  two delay buffers 1.35 um apart, one over the other, joined by one M3 wire of 1.37 um that the second
-  session routed through the hole that it cuts round two neighbouring trunk wires, and
-  `clknet_1_0_0_clk_iq`, a 0.18 um piece on M4 that the full detailed routing added after the trunk
-  sessions. Until this is clean the block is not done, although release 1.6 passes sign-off.
+  nets, 11.0 um with the first session; 2 nets, 1.9 um with both). In release 1.7 the trunk sessions left
+  none; what is left is `clknet_1_0_0_clk_iq` (0.57 um on M5) and `clknet_3_4__leaf_clk_core_regs` (0.15 um
+  on M5), both added by the full detailed routing after the trunk sessions. Until this is clean the block is
+  not done, although release 1.7 passes sign-off.
+- Noticed and left: on this netlist the side moves of the clock tree re-drive the level-1 buffers of the
+  register tree of clk_core from the main tree, which leaves `clkbuf_0_clk_core_regs` and `clkbuf_regs_1_`
+  driving nothing (the trunk sessions and the rules report pass such a net over). The buffers are not removed.
 - The cell count is above the requirement's estimate of 50,000 placed instances. `PE_PER_PATH` = 2 would
   save only 4.5% and miss the cycle requirement, so 4 stays (`runs/synth-01.rst`).
 - Not traced: the IQ clock's latency on the global routes rose by about 44 ps between scratch runs s6 and s7
@@ -142,8 +155,8 @@ Open (each also stands in `signoff/pending`), with the attempts behind each:
   record of its UE that is still being filled. A HARQ-ACK placed after CSI part 1 in the slot does that, and
   the count at the ports then exceeds 5,120 cycles (5,271 with an 8-bit HARQ-ACK on 40 REs). The decoder's
   own count is not affected, and the workload's figure, which sign-off reads, is 4,928.
-- Margins are thin: setup +2.1 ps and hold +2.1 ps at the corners where they bind, since the ECO aims at
-  2 ps of slack.
+- Margins are thin: hold +2.3 ps at FF, since the ECO aims at 2 ps of slack, and the clock slew is 59.19 ps
+  against 60 ps (release 1.6: 50.75 ps), not traced.
 
 ## Building and testing
 
@@ -159,7 +172,7 @@ run's final stages and sign-off run, against an aim of about 20 minutes. Its par
 the model tests and the case check 35 s; synthesis 7.7 min; floorplan and its checks 6.5 min; placement
 26.2 min, of which global placement took 21.0 min at 8 threads; the floorplan check and the early sign-off
 1.8 min. The sign-off groups (lock, design, bench, coverage, mutants) ran beside the flow and took 292 s.
-`.ci/run` on a clean clone of commit 75698f4 (the release 1.6 records) passed in 1,516 s on 2026-12-23 with nothing beside it. `.ci/run` on a clean clone of commit 061d789 (release 1.6) passed in 1,578 s on 2026-12-23, beside the release run's last minutes of detailed routing, its ECO, final stage and views. `.ci/run` on a clean clone of commit 93a00b5 passed in 1,632 s, beside another run's global routing. CI on the landing of commit fe554cc passed in 2,516 s, on that of commit 59abb29 in 2,791 s, on that of commit 1314cae in 1,530 s, `.ci/run` on a clean clone of commit ceae4ed in 1,429 s, and on the landing of commit a81452a took 4,915 s; in run release-1.0 the placement report, with the
+`.ci/run` on a clean clone of commit 5d27744 (the scan chain and supply checks in CI, with the RTL of release 1.7) passed in 1,819 s on 2026-12-24, beside the release run's last detailed-routing iterations, ECO and final stages. `.ci/run` on a clean clone of commit 75698f4 (the release 1.6 records) passed in 1,516 s on 2026-12-23 with nothing beside it. `.ci/run` on a clean clone of commit 061d789 (release 1.6) passed in 1,578 s on 2026-12-23, beside the release run's last minutes of detailed routing, its ECO, final stage and views. `.ci/run` on a clean clone of commit 93a00b5 passed in 1,632 s, beside another run's global routing. CI on the landing of commit fe554cc passed in 2,516 s, on that of commit 59abb29 in 2,791 s, on that of commit 1314cae in 1,530 s, `.ci/run` on a clean clone of commit ceae4ed in 1,429 s, and on the landing of commit a81452a took 4,915 s; in run release-1.0 the placement report, with the
 same inputs, took 41.9 min, most of it a global route for congestion that no CI check reads. Since commit
 c00a585 the report is a stage of its own (`make place-report`), which `make signoff` runs and CI does not. What is left is the flow through
 global placement, which the requirements place in CI; its threads are part of the stage hashes (8), and

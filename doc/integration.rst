@@ -7,14 +7,14 @@ supplies on M9. You place one instance for each uplink carrier. This guide gives
 route, supply and time the block in the chip. The ports and registers themselves are specified in the
 Prasiolite-UCI interface document.
 
-Release 1.6 (tag ``v1.6``, commit 061d789) is the block's seventh complete delivery: one ``make signoff`` on
-a clean checkout, from an empty build folder, built the final routed database and every view below and read
-each view back (run release-1.6). Its sign-off run ended with SIGNOFF PASS. The block's rules report still
-fails on one rule: 2 clock trunk nets leave M6 and M7 for 1.9 um, a 1.37 um M3 wire between two delay
-buffers one over the other and a 0.18 um piece on M4, none of them in a reserved track. Releases 1.0 to 1.5
-(tags ``v1.0`` to ``v1.5``) stay available; the README compares them. Every figure below names the run it
-comes from; figures marked route-02, route-05, signoff-01, signoff-02 or an earlier release come from
-earlier databases and are kept where release-1.6 has none of its own.
+Release 1.7 (tag ``v1.7``, commit 170007d) is the block's eighth complete delivery: ``make signoff`` on a
+clean checkout, from an empty build folder, built the final routed database and every view below and read
+each view back (run release-1.7). Its sign-off run ended with SIGNOFF PASS. The block's rules report still
+fails on one rule: 2 clock trunk nets leave M6 and M7 for 2.1 um, 0.57 um and 0.15 um pieces on M5, none of
+them in a reserved track. Releases 1.0 to 1.6 (tags ``v1.0`` to ``v1.6``) stay available; the README
+compares them. Every figure below names the run it comes from; figures marked route-02, route-05,
+signoff-01, signoff-02 or an earlier release come from earlier databases and are kept where release-1.7 has
+none of its own.
 
 Views
 -----
@@ -161,9 +161,9 @@ other in functional mode. There are no generated clocks. In scan shift the teste
 
 Hold uncertainty is 8 ps on every clock. The core clock tree is rooted under the ``clk_core`` pin and
 balances registers and memories together. The block's limits are 350 ps of insertion delay and 80 ps of
-skew at every corner. On the final database of release 1.6 the project's clock check measured 267.7 ps
-of insertion and 76.7 ps of skew at SS, and 183.2 ps with 53.0 ps of skew at FF, so both are met: the
-memories arrive from 191.0 to 224.3 ps and the registers from 198.7 to 267.7 ps at SS (release 1.2: 312.9 ps
+skew at every corner. On the final database of release 1.7 the project's clock check measured 277.1 ps
+of insertion and 75.8 ps of skew at SS, and 191.6 ps with 56.8 ps of skew at FF, so both are met: the
+memories arrive from 201.3 to 232.4 ps and the registers from 209.6 to 277.1 ps at SS (release 1.2: 312.9 ps
 and 130.8 ps; release 1.1: 355.8 ps and 169.7 ps). The check counts from the port with an ideal edge; with
 the constraints' driving cell on the port the arrivals are about 30 ps later. The IQ and APB trees are local to their regions. The Liberty models count
 the insertion delay into their arcs, with the source latency left to you.
@@ -240,7 +240,7 @@ latch.
      - ``clk_iq`` (lockup latch ``scan_lockup_core_iq``)
      - south
 
-On releases 1.0 to 1.6 the chains hold 12,132 flops, 758 or 759 to a chain. The chain lengths and the split between
+On release 1.7 the chains hold 12,130 flops (12,132 on releases 1.0 to 1.6), 758 or 759 to a chain. The chain lengths and the split between
 domains come from the placement. In ``func`` each scan port is
 timed against the clock of its end register with 20% of that clock's period (250 ps on ``clk_core``,
 406.9 ps on ``clk_iq``, 2,000 ps on ``clk_apb``), and ``scan_en`` and ``scan_mode`` with 250 ps against
@@ -295,7 +295,7 @@ and your path from the pin to its capturing register must fit in the outside bud
 at least 0. Every input port feeds a flop and every output port is driven by a flop, so no path runs through
 the block from one port to another.
 
-On release 1.6 the block meets setup (+2.1 ps at SS in ``func``) and hold (+2.1 ps at FF, +17.2 ps at SS)
+On release 1.7 the block meets setup (+7.4 ps at SS in ``func``) and hold (+2.3 ps at FF, +20.1 ps at SS)
 by its sign-off run, in both modes. The worst hold paths are internal at both corners. The block's flow
 repairs the paths from its input ports to 15 ps more hold than the rest, counted from the mean clock arrival
 at the registers as the port budgets are, and the margin of the port paths at FF was not read apart in the
@@ -307,7 +307,8 @@ Reserved tracks
 
 20% of the M6 and M7 tracks over the whole block are kept free for your routes, in groups of ten tracks
 out of every fifty. The block's own routes, its power and its clock trunks stay out of them. On release
-1.6 the rules report found 0 of 3,606,744 routed boxes in a group.
+1.7 the rules report found the 129 groups as the rule places them and 0 of 3,580,670 routed boxes in a
+group.
 
 .. list-table::
    :header-rows: 1
@@ -345,8 +346,8 @@ your grid to every M9 strap, along its length, from M9 or above. The GDS carries
 net labels, and ``prasiolite_uci_pg.v`` gives the supply connection of every cell.
 
 The static drop limit is 3% per rail, with 2 mW added to the Liberty power of each memory. The limit is
-shared with the levels above, so your grid's drop to the M9 pins adds to the block's. On release 1.6 the
-block dropped 1.99% (14.0 mV) on VDD and 1.77% on VSS at 123.3 mW of workload power at TT, with each net fed
+shared with the levels above, so your grid's drop to the M9 pins adds to the block's. On release 1.7 the
+block dropped 1.99% (14.0 mV) on VDD and 1.77% on VSS at 122.6 mW of workload power at TT, with each net fed
 at all of its M9 pins and each memory at its Liberty power plus 2 mW.
 
 Memories
@@ -443,7 +444,7 @@ are read for unmatched objects only, and the Liberty models are not compared wit
 
 On the views of the route-05 database the three SPEF parts failed: 5,495 drivers with a load were
 unannotated, because the 1,024 memory output buffers and their output nets had the same names, which a
-Verilog netlist cannot hold. Placement now names those nets apart. On the views of releases 1.0 to 1.6 every
+Verilog netlist cannot hold. Placement now names those nets apart. On the views of releases 1.0 to 1.7 every
 part passes, the three SPEF parts included.
 
 The bad inputs that the check was seen to fail on, and how to run them, are in ``tests/cases/views/``.

@@ -653,8 +653,11 @@ nothing is routed again, which a buffering ECO could not achieve here (``runs/ec
 the routed parasitics into every corner and the constraints again on the routed tree, so that the port
 budgets count from the reference register that sign-off uses. Cells on failing setup paths move to SLVT, and
 a swap that opens a hold miss is taken back. On failing hold paths the cell with the most setup slack, above
-30 ps, moves one step slower. Both aim at 2 ps of slack. The final stage takes the stage's database as the
-routed one (``runs/closure-04.rst``).
+30 ps, moves one step slower. Both aim at 2 ps of slack. Before them, a session of its own times the core
+clock tree as the project's clock check does and moves the buffer of each memory that arrives more than 80 ps
+(less 3 ps of margin) ahead of the latest register at SS one step slower, a round at a time. After them, the
+driver of every pin over 310 ps of slew at SS moves to SLVT unless that opens a hold miss. The final stage
+takes the stage's database as the routed one (``runs/closure-04.rst``, ``runs/release-1.7.rst``).
 
 Sizes and margins
 -----------------

@@ -394,8 +394,8 @@ cycle after they change.
    * - cause
      - set when
    * - ``ue_done``
-     - the last result record and the last data beat of a UE have been accepted, and every earlier UE is
-       done (events follow queue order)
+     - the last beat of the UE's last slot response, its last result record and its last data beat have
+       been accepted, and every earlier UE is done (events follow queue order)
    * - ``desc_rejected``
      - a ``PUSH`` was rejected
    * - ``desc_error``
@@ -578,11 +578,11 @@ both sides by a handshake that the core side starts, so that even a core reset t
 sample empties the write side too and no old entry is read again. Count the first ``clk_apb`` rising edge
 after the reset port rises as edge 1. After a core reset, a ``PUSH`` whose setup phase is sampled at edge 3
 or later is not rejected for the reset. It gets at most four wait states from the flush and ends with
-``apb_pready`` = 1 sampled at edge 13 at the latest, which is the bound after the shortest core reset of three
-cycles (edge 10 after a core reset of 20 ``clk_core`` cycles or more). One whose setup phase is sampled at
+``apb_pready`` = 1 sampled at edge 13 or six edges after its setup phase, whichever is later (edge 10 or six
+edges after it, after a core reset of 20 ``clk_core`` cycles or more). One whose setup phase is sampled at
 edge 2 is rejected if ``STATUS``\ [0] still reads 1. After an APB reset the flush ends at edge 6. The
-staging words are 0 until then, so a ``PUSH`` begun earlier gets wait states and is rejected at edge 8, and
-the first one that can be accepted ends at edge 12. A ``PUSH`` also completes only once
+staging words are 0 until then, so a ``PUSH`` begun earlier gets wait states and is rejected at edge 8. A
+``PUSH`` also completes only once
 the core side, out of reset, has seen the new entry (see Registers), so a descriptor that a core reset
 discards before the core could see it is reported by ``apb_pslverr`` and never lost silently.
 

@@ -162,12 +162,12 @@ bits of each position (``RM_POSITION_ROW`` and ``RM_POSITION_MASK``), and the pe
 
 The decoder correlates the 32 soft values with every code word. A fast Hadamard transform gives the
 correlation F with the 32 linear code words of one mask coset at once. The all-ones column only inverts F, so
-it is folded into the sign: a\ :sub:`0` is 1 when F is negative and 0 otherwise, and |F| is ranked. The
-cosets (a\ :sub:`6` to a\ :sub:`10`) and the transform positions (a\ :sub:`1` to a\ :sub:`5`) are visited
-in increasing payload value, one group of four positions a cycle, and only a strictly larger |F| replaces the
-best one. The largest correlation therefore wins, and a tie keeps the smaller payload value (payload bit
-a\ :sub:`n` has weight 2\ :sup:`n`), as in the model's exhaustive search. For O below 11 only the cosets
-and positions that O bits reach are searched. From start to result that is 11 cycles for 1 or 2 bits, 14 for
+it is folded into the sign: a\ :sub:`0` is 1 when F is negative and 0 otherwise, and the magnitude of F is
+ranked. The cosets (a\ :sub:`6` to a\ :sub:`10`) and the transform positions (a\ :sub:`1` to a\ :sub:`5`)
+are visited in increasing payload value, one group of four positions a cycle, and only a strictly larger
+magnitude replaces the best one. The largest correlation therefore wins, and a tie keeps the smaller
+payload value (payload bit a\ :sub:`n` has weight 2\ :sup:`n`), as in the model's exhaustive search. For
+O below 11 only the cosets and positions that O bits reach are searched. From start to result that is 11 cycles for 1 or 2 bits, 14 for
 3, 21 for 6 and 269 for 11. The one-bit and two-bit codes are placed at positions 1 to 3 and rank the signed
 correlation.
 
@@ -371,9 +371,10 @@ the rate-recovery drain (6 cycles to the start pulse), the record header and the
 code block fills consecutive beats (CSI part 1 of 1,012 bits on 512 REs of one 43-PRB symbol, QPSK, one
 layer, every ready signal at 1), the port accepts the last beats ahead of rate recovery, which takes one LLR a
 cycle, so they wait in the demultiplexer and the count is 4,988. Both meet the 5,120 cycles of the
-requirement. Records keep their order, so a code block whose UE has an earlier record still being filled
-waits for it. A HARQ-ACK placed after CSI part 1 in the slot does that, and then the count at the ports
-includes the HARQ-ACK's own fill and decode.
+requirement. Records keep their order, so a code block waits until every earlier code block of its UE has
+been filled and decoded. A HARQ-ACK placed after CSI part 1 in the slot, or one placed before it whose decode
+has not ended when CSI part 1's last beat is accepted, does that, and then the count at the ports includes
+the rest of the HARQ-ACK's fill and decode.
 
 Memories
 --------

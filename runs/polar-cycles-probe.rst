@@ -45,5 +45,9 @@ HARQ-ACK has filled and decoded. The decoder's own count is unchanged (4,909 cyc
 ports then includes the HARQ-ACK's fill and decode. The workload test prints such a figure as above the
 5,120-cycle goal and still passes, because the locked figure is the one of its own marked UE.
 
+The probe did not place a polar HARQ-ACK before CSI part 1. Rate recovery and the decoder also take the
+code blocks in record order, so a CSI part 1 whose last beat arrives while such a HARQ-ACK is still being
+decoded waits for that decode too (not measured here).
+
 Not done: no committed case or bench run measures the consecutive-beat block or the HARQ-ACK cases, so these
 figures rest on this probe alone.

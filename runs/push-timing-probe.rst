@@ -44,6 +44,13 @@ does not depend on the phase. After the shortest core reset the flush handshake 
 does, so it ends at edge 7 at the latest, against edge 4 after a long reset, and the ``PUSH`` that follows
 takes its six edges from there.
 
+Correction, not re-measured: two summaries in the table are wrong as stated. "Latest end at edge 13" after a
+core reset holds only for the wait states that the flush adds; a ``PUSH`` whose setup phase comes after the
+flush takes the six edges of the first row from its setup phase (edge 14 for a setup at edge 8), so the
+interface gives the bound as edge 13 or six edges after the setup phase, whichever is later. After an APB
+reset the staging words are 0, so a ``PUSH`` can be accepted only after a write of ``DESC_W0``; with that
+write's setup phase at edge 4 and the ``PUSH`` directly behind it, the ``PUSH`` ends at edge 13, not 12.
+
 Not done: the figures rest on these scratch sweeps alone. A synchronizer stage that resolves one cycle late
 in silicon could add one edge to a count that starts from a ``clk_core`` edge, so the documents count from
 ``clk_apb`` edges only. A core reset shorter than eight cycles was not always seen in ``STATUS``\ [0]

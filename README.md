@@ -29,8 +29,8 @@ rule fails, with 2 trunk nets leaving M6 and M7 for 2.1 um, so `make signoff` ex
 other rule, every project check and the views read-back pass. `signoff run --release` was not run, since
 the pending list holds the rules report.
 
-Release 1.7 carries an RTL change: `uci_result` raises `ue_done` in the cycle in which a UE's last transfer
-is accepted, so that a UE done at the ports before a core reset is counted (bench run `reset_core`). Its
+Release 1.7 carries an RTL change: `uci_result` raises `ue_done` in the cycle in which a UE becomes done
+(interface, cause table), so that a UE done at the ports before a core reset is counted (bench run `reset_core`). Its
 layout adds a clock skew session to the ECO stage, which slows the buffers of memories that arrive more than
 80 ps ahead of the latest register at SS (84.8 to 75.8 ps on this layout), and a slew step that moves the
 drivers of pins over 310 ps at SS to SLVT (323.3 to 305.9 ps). Both only swap threshold voltages on the
@@ -61,7 +61,7 @@ sides step moved far, one balancing buffer taken off the latest clock leaves on 
 | core clock skew | at most 80 ps | 75.8 ps SS, 56.8 ps FF (met): registers 209.6 to 277.1 ps, memories 201.3 to 232.4 ps at SS; 84.8 ps before the ECO's skew session | release-1.7 |
 | clock port skew, slew | signoff's bars | clk_core port skew 37.6 ps at SS against 62.5 ps; clock slew 59.19 ps against 60 ps; clk_iq and clk_apb pass | release-1.7 |
 | data slew | signoff's bars | no pin over 320 ps: worst 305.9 ps at SS, 276.8 ps at FF; capacitance passes | release-1.7 |
-| polar code word, N = 1,024 | at most 5,120 cycles | 4,988 at the ports for any single code block whose UE has no earlier record still to fill (4,928 in the workload run); the decoder's own count is 4,909 | bench run `workload`, run polar-cycles-probe (`runs/polar-cycles-probe.rst`) |
+| polar code word, N = 1,024 | at most 5,120 cycles | 4,988 at the ports for a code block that waits for no earlier code block of its UE (4,928 in the workload run); the decoder's own count is 4,909 | bench run `workload`, run polar-cycles-probe (`runs/polar-cycles-probe.rst`) |
 | standard code words | decoded | 25 code words (9 from sionna, 1 segmented, 5 hand-derived polar with parity-check bits, 10 hand-derived (32, O)) decoded by the model and by bench run `standard_codes` | `runs/rtl-freeze.rst` |
 | size | about 50,000 placed instances (estimate); 100,000 cells planned in the limits | 94,478 cells after synthesis, 101,984 standard cells and 18 memories in the final database (fill, decap and taps not counted) | release-1.7 |
 | outline | 2:1, 52% utilization at the floorplan | 2:1 274.86 x 137.43 um, 50.51% at the floorplan, 53.54% final | release-1.7 |
@@ -152,9 +152,11 @@ Open (each also stands in `signoff/pending`), with the attempts behind each:
 - Not traced: the IQ clock's latency on the global routes rose by about 44 ps between scratch runs s6 and s7
   with the same IQ tree; its skew and port skew pass (`runs/closure-04.rst`).
 - Found by a probe (run polar-cycles-probe): records keep their order, so a code block waits for an earlier
-  record of its UE that is still being filled. A HARQ-ACK placed after CSI part 1 in the slot does that, and
-  the count at the ports then exceeds 5,120 cycles (5,271 with an 8-bit HARQ-ACK on 40 REs). The decoder's
-  own count is not affected, and the workload's figure, which sign-off reads, is 4,928.
+  code block of its UE that is still being filled or still being decoded. A HARQ-ACK placed after CSI part 1
+  in the slot is still being filled, and the count at the ports then exceeds 5,120 cycles (5,271 with an
+  8-bit HARQ-ACK on 40 REs). A polar HARQ-ACK placed before CSI part 1 can still be in the decoder when
+  CSI part 1's last beat is accepted, with the same effect. The decoder's own count is not affected, and the
+  workload's figure, which sign-off reads, is 4,928.
 - Margins are thin: hold +2.3 ps at FF, since the ECO aims at 2 ps of slack, and the clock slew is 59.19 ps
   against 60 ps (release 1.6: 50.75 ps), not traced.
 

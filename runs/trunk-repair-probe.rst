@@ -1,0 +1,115 @@
+Clock trunk repair on the routed database, probe
+================================================
+
+Run trunk-repair-probe tried to route again, in a session after the full detailed routing, the two trunk
+nets that leave M6 and M7 beyond pin access on release 1.7 (the only failure of its rules report), without
+touching any other net. Every run read ``5_2_route_drt.odb`` of run release-1.7 (the full detailed routing
+of commit 170007d, before fill) with ``runs/probes/trunk_repair.tcl`` or an earlier state of it, and wrote a
+scratch database. None of the results entered the flow or a release, and the rules report item stays open.
+
+Before the session, by the probe's measure (every metal box of the wire below M6 that lies beyond 1.0 um of
+all of the net's pins, vias included), 2 of 758 trunk nets carry 2.12 um: ``clknet_1_0_0_clk_iq`` 1.86 um
+and ``clknet_3_4__leaf_clk_core_regs`` 0.26 um (the rules report gives 2.1 um).
+
+What the router does with a routed database
+-------------------------------------------
+
+- With every net's route guides in place, track assignment takes every net and the first iteration
+  routes them all again: run 1 reached 106,394 violations at 80% of that iteration and was stopped.
+- With the guides taken off every other net, the router leaves those nets as they are: runs 2, 5, 6, 7 and 8
+  found no other net's wire changed (run 3 found one, ``_082518_``). A net without guides cannot be ripped
+  up, so violations next to it can only be mended by moving the stray net.
+- Blockages that meet other nets' shapes give violations of their own, many more than 10,000 on the large
+  regions, and the router's report then holds at most 10,000 of a type, so the count of violations that name
+  no blockage is not complete there (runs 2 to 4).
+- A check in a session of its own, with the guides taken off every net but one routed net and a single
+  iteration, routes nothing and only checks: on the same database it gave 0 violations, as the full routing
+  reported. It is kept as ``scripts/check_routed_drc.tcl`` (see below).
+
+Runs
+----
+
+Iterations are counted from 0. Blockages are on the layers named, over the region named, less the net's pin
+windows, and less other shapes where the row says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - blockages, guides, iterations, threads
+     - result
+   * - 1
+     - M2 to M5 over each net's pin box grown by 1.5 um, windows 0.3 um along and 0.5 um across the layer
+       (as the second trunk session); guides kept; 0 to 2; 8
+     - stopped in iteration 0 (every net rerouted, see above)
+   * - 2
+     - as run 1; guides off every other net; 0; 8
+     - 117,844 violations (blockages over other wires); ``clknet_1_0_0_clk_iq`` without stray wire,
+       ``clknet_3_4__leaf_clk_core_regs`` 0.45 um; 21 listed violations name no blockage, all on the two nets
+   * - 3
+     - as run 2, other nets' wires kept open by a spacing and a width; 0 to 4; 14
+     - no stray trunk net; 36,774 violations, 7 listed that name no blockage: shorts of
+       ``clknet_1_0_0_clk_iq`` with ``net23184`` and ``ldpc_tdata[17]``, its spacing to two nets, and two
+       pairs of other nets (``_088999_`` to ``VDD``, ``_073750_`` to ``_076946_``)
+   * - 4
+     - as run 3, supply rails, straps and vias kept open too; 0 to 4; 8
+     - 39,440 violations after iteration 0; stopped
+   * - 5
+     - none; guides off every other net; 0 to 4; 8
+     - 0 violations (20 after iteration 0); 2 nets with 5.25 um below M6
+   * - 6
+     - M4 and M5 over the pin box grown by 1.5 um, other shapes kept open by 0.1 um, memories by 0.5 um;
+       0 to 4; 14
+     - 160 violations, all with a blockage; ``clknet_3_4__leaf_clk_core_regs`` clean,
+       ``clknet_1_0_0_clk_iq`` 3.46 um, through the holes (0.1 um leaves room for a legal wire beside
+       another)
+   * - 7
+     - M4 and M5 over each net's own wire grown by 2 um, other shapes kept open by 0.040 um; 0 to 4; 14
+     - no stray trunk net; 11 violations that name no blockage, all of ``clknet_1_0_0_clk_iq`` beside its
+       pin at (7.79, 9.75): shorts with ``iq_in_data[79]``, ``net23142``, ``_003695_`` and ``_003704_``, on
+       M4 to M6
+   * - 8
+     - as run 7, windows 0.9 um each way; 0 to 4; 14
+     - 2 nets with 7.56 um; 7 violations that name no blockage, at the same pin
+   * - 9
+     - as run 8 on M2 to M5, other shapes kept open by a spacing and a width less 4 nm; the 1,550 signal
+       nets with wire within 1.5 um of a stray net's pin keep their guides; 0 to 4; 11
+     - 1,554 violations that name no blockage (cut shorts among the freed nets, which the blockages
+       squeeze); ``clknet_3_4__leaf_clk_core_regs`` 4.88 um
+
+Cause, as far as read: the pin of ``clknet_1_0_0_clk_iq`` at (7.794, 9.747) to (7.854, 9.963) um, a clock
+buffer input in the IQ band, lies under M6 that the IQ data wires fill (``iq_in_data``,
+``u_iq_pipe.stage1_data``). The full routing reached it with a detour on M4 and M5 of 1.86 um. With the
+other nets held where they are, no path within the rule's reach of 1.0 um was found, and with them free the
+blockages break them.
+
+Not tried: keeping the trunk wires in place through the full detailed routing, so that no stray arises. The
+router's source, as read, does not rip up a net whose wire is of type ``FIXED``; the trunk sessions' wires
+are ``ROUTED``. That needs the trunk wires rewritten as ``FIXED`` before the full routing, a rerun from the
+route stage, and a look at what the full routing then does round those fixed wires. Also not tried:
+fewer IQ data wires on M6 over the IQ clock buffers.
+
+Routed design-rule check
+------------------------
+
+``scripts/check_routed_drc.tcl`` runs the router's own check on a routed database in a session of its own,
+as above, and fails on any violation or on an unrouted net of two or more pins. It is not in the flow or in
+CI. ``tests/cases/checks/routed_drc_bad.tcl`` makes a copy of a routed database with the wire of
+``_000000_`` removed and an M3 obstruction across the wire of ``_000001_``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - lines seen
+   * - ``5_2_route_drt.odb`` of run release-1.7
+     - ``Routed DRC: 0 violations, 0 unrouted nets with two or more pins``, ``Routed DRC: PASS`` (7 threads,
+       about 10 minutes)
+   * - the changed copy
+     - ``Routed DRC: unrouted: _000000_``, ``Routed DRC: 4 violations, 1 unrouted nets with two or more
+       pins`` (two shorts and two spacing violations of the obstruction), ``Routed DRC: FAIL``
+
+Noticed and left: the router's stand-alone ``check_drc`` command on the same database reports 580
+violations (352 end-of-line keep-out, 82 metal spacing, 62 corner spacing, 62 end-of-line spacing, 22
+minimum width, most of them on M2 and M3 and each naming one net), where its check inside detailed routing
+reports 0 and sign-off's DRC passed on release 1.7. The difference was not traced.

@@ -142,11 +142,19 @@ Open (each also stands in `signoff/pending`), with the attempts behind each:
   their pin windows, then the nets that stray again outside their own windows (`runs/closure-11.rst`: 11
   nets, 11.0 um with the first session; 2 nets, 1.9 um with both). In release 1.7 the trunk sessions left
   none; what is left is `clknet_1_0_0_clk_iq` (0.57 um on M5) and `clknet_3_4__leaf_clk_core_regs` (0.15 um
-  on M5), both added by the full detailed routing after the trunk sessions. Until this is clean the block is
-  not done, although release 1.7 passes sign-off.
+  on M5), both added by the full detailed routing after the trunk sessions. Run trunk-repair-probe
+  (`runs/trunk-repair-probe.rst`) rerouted the two nets on the routed database with every other net held:
+  without blockages the result was clean but the nets strayed further (5.25 um); with M4 and M5 blocked
+  along them, `clknet_1_0_0_clk_iq` could not reach its buffer pin under the IQ band's M6 wires without
+  shorts. Nothing of it entered the flow. Not tried yet: trunk wires kept fixed through the full detailed
+  routing. Until this is clean the block is not done, although release 1.7 passes sign-off.
 - Noticed and left: on this netlist the side moves of the clock tree re-drive the level-1 buffers of the
   register tree of clk_core from the main tree, which leaves `clkbuf_0_clk_core_regs` and `clkbuf_regs_1_`
   driving nothing (the trunk sessions and the rules report pass such a net over). The buffers are not removed.
+- Noticed and left: the router's stand-alone `check_drc` command reports 580 violations on the routed
+  database of release 1.7, where its check inside detailed routing and the project's
+  `scripts/check_routed_drc.tcl` report 0 and sign-off's DRC passes (`runs/trunk-repair-probe.rst`). Not
+  traced.
 - The cell count is above the requirement's estimate of 50,000 placed instances. `PE_PER_PATH` = 2 would
   save only 4.5% and miss the cycle requirement, so 4 stays (`runs/synth-01.rst`).
 - Not traced: the IQ clock's latency on the global routes rose by about 44 ps between scratch runs s6 and s7

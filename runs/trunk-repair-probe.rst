@@ -3,9 +3,11 @@ Clock trunk repair on the routed database, probe
 
 Run trunk-repair-probe tried to route again, in a session after the full detailed routing, the two trunk
 nets that leave M6 and M7 beyond pin access on release 1.7 (the only failure of its rules report), without
-touching any other net. Every run read ``5_2_route_drt.odb`` of run release-1.7 (the full detailed routing
+touching any other net (runs 1 to 9), and then kept the trunk wires from being ripped up in the full routing
+(run 10). Runs 1 to 9 read ``5_2_route_drt.odb`` of run release-1.7 (the full detailed routing
 of commit 170007d, before fill) with ``runs/probes/trunk_repair.tcl`` or an earlier state of it, and wrote a
-scratch database. None of the results entered the flow or a release, and the rules report item stays open.
+scratch database. None of runs 1 to 9 gave a clean result, and none entered the flow. Run 10 did, and is the
+flow's route stage now; the rules report item stays open until a release is built with it.
 
 Before the session, by the probe's measure (every metal box of the wire below M6 that lies beyond 1.0 um of
 all of the net's pins, vias included), 2 of 758 trunk nets carry 2.12 um: ``clknet_1_0_0_clk_iq`` 1.86 um
@@ -83,11 +85,43 @@ buffer input in the IQ band, lies under M6 that the IQ data wires fill (``iq_in_
 other nets held where they are, no path within the rule's reach of 1.0 um was found, and with them free the
 blockages break them.
 
-Not tried: keeping the trunk wires in place through the full detailed routing, so that no stray arises. The
-router's source, as read, does not rip up a net whose wire is of type ``FIXED``; the trunk sessions' wires
-are ``ROUTED``. That needs the trunk wires rewritten as ``FIXED`` before the full routing, a rerun from the
-route stage, and a look at what the full routing then does round those fixed wires. Also not tried:
-fewer IQ data wires on M6 over the IQ clock buffers.
+Run 10: trunk wires fixed through the full detailed routing
+-----------------------------------------------------------
+
+The router's source, as read, does not rip up a net whose wire is of type ``FIXED`` (and counts a routed
+database with a fixed net as incremental in every iteration that would otherwise rip up all nets), while
+the trunk sessions write ``ROUTED`` wires. Run 10 rewrote the wire of each of the 758 trunk nets in the trunk
+database of run release-1.7 (``trunks/5_1_grt.odb``, after both trunk sessions) with ``FIXED`` paths, with a
+scratch state of what is now ``flow/route_trunk_fixed.tcl``: every opcode decoded and encoded again, the
+trunk rule kept on each path and each patch rectangle taken from the wire's shape. The metal boxes that the
+path iterator gives were equal before and after for all 758 nets; an earlier state that dropped the rule
+opcodes was caught by that comparison (``_088870__clone1``, its boxes 12 nm wide instead of 18 nm). The
+full detailed routing then ran as the flow runs it (``do-5_2_route`` with the configuration of commit
+170007d), with 12 threads beside a CI run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.7
+     - run 10
+   * - iterations, violations at the end
+     - 7 iterations (0 to 6), 0 violations
+     - 8 iterations (0 to 7), 0 violations (46,566 after the first)
+   * - trunk nets below M6 beyond 1.0 um of their pins (the probe's measure)
+     - 2 nets, 2.12 um
+     - 0 of 758, all 758 still ``FIXED``
+   * - wire length after detailed routing
+     - 836,380 um
+     - 836,430 um
+   * - time (wall)
+     - 40 min 12 s, 14 threads
+     - 45 min 39 s, 12 threads beside a CI run
+
+``scripts/check_routed_drc.tcl`` on the database of run 10: ``Routed DRC: 0 violations, 0 unrouted nets with
+two or more pins``, ``Routed DRC: PASS``. Not done on it: fill, the ECO, the
+final stage, the views, the rules report and sign-off. The flow runs the rewrite as a session of the route
+stage since the commit that adds ``flow/route_trunk_fixed.tcl``; no release has been built with it.
 
 Routed design-rule check
 ------------------------

@@ -40,8 +40,11 @@ Commits after 170007d on main change CI, checks and documents, and one flow step
 resize step with `global_connect`, since the new supply check found the 35 buffers of `repair_design` without
 supply connections on the placed database. Release 1.7 was built without it. Its clock-tree stage connects
 those pins itself, and a scratch detailed placement with them connected gave the same DEF as the release's,
-so the release layout is the one that the flow now builds. Every figure below comes from run release-1.7
-unless its source says otherwise.
+so the release layout is the one that the flow now builds up to the route stage. The route stage itself
+changed after release 1.7: it now rewrites the trunk wires as `FIXED` before the full detailed routing
+(`flow/route_trunk_fixed.tcl`), which on release 1.7's trunk database left no trunk net off M6 and M7 and no
+violation (run trunk-repair-probe, run 10); no release has been built with it, so the rules report of a
+release still fails. Every figure below comes from run release-1.7 unless its source says otherwise.
 
 Releases 1.0 (tag `v1.0`, commit ce47577) to 1.6 (`v1.6`, 061d789) stay available; 1.1 (`v1.1`, 544dea4),
 1.2 (`v1.2`, 43053ff), 1.3 (`v1.3`, eea7ac2), 1.4 (`v1.4`, 35c8a6c) and 1.5 (`v1.5`, 84aa3d9) lie between.
@@ -143,11 +146,15 @@ Open (each also stands in `signoff/pending`), with the attempts behind each:
   nets, 11.0 um with the first session; 2 nets, 1.9 um with both). In release 1.7 the trunk sessions left
   none; what is left is `clknet_1_0_0_clk_iq` (0.57 um on M5) and `clknet_3_4__leaf_clk_core_regs` (0.15 um
   on M5), both added by the full detailed routing after the trunk sessions. Run trunk-repair-probe
-  (`runs/trunk-repair-probe.rst`) rerouted the two nets on the routed database with every other net held:
-  without blockages the result was clean but the nets strayed further (5.25 um); with M4 and M5 blocked
-  along them, `clknet_1_0_0_clk_iq` could not reach its buffer pin under the IQ band's M6 wires without
-  shorts. Nothing of it entered the flow. Not tried yet: trunk wires kept fixed through the full detailed
-  routing. Until this is clean the block is not done, although release 1.7 passes sign-off.
+  (`runs/trunk-repair-probe.rst`) first rerouted the two nets on the routed database with every other net
+  held: without blockages the result was clean but the nets strayed further (5.25 um); with M4 and M5
+  blocked along them, `clknet_1_0_0_clk_iq` could not reach its buffer pin under the IQ band's M6 wires
+  without shorts. Its run 10 instead rewrote the trunk wires as `FIXED` before the full detailed routing,
+  which the router does not rip up: 0 violations after 8 iterations, 0 of 758 trunk nets off M6 and M7,
+  836,430 um of wire (836,380 um in release 1.7), and `scripts/check_routed_drc.tcl` passes on it. The
+  route stage does that since the commit that adds `flow/route_trunk_fixed.tcl`, but the ECO, the final stage, the rules
+  report and sign-off have not been run on such a layout. Until a release built with it passes, the block is
+  not done, although release 1.7 passes sign-off.
 - Noticed and left: on this netlist the side moves of the clock tree re-drive the level-1 buffers of the
   register tree of clk_core from the main tree, which leaves `clkbuf_0_clk_core_regs` and `clkbuf_regs_1_`
   driving nothing (the trunk sessions and the rules report pass such a net over). The buffers are not removed.
@@ -182,7 +189,7 @@ run's final stages and sign-off run, against an aim of about 20 minutes. Its par
 the model tests and the case check 35 s; synthesis 7.7 min; floorplan and its checks 6.5 min; placement
 26.2 min, of which global placement took 21.0 min at 8 threads; the floorplan check and the early sign-off
 1.8 min. The sign-off groups (lock, design, bench, coverage, mutants) ran beside the flow and took 292 s.
-`.ci/run` on a clean clone of commit 67225ab (the release 1.7 records) passed in 1,563 s on 2026-12-24 with nothing beside it. `.ci/run` on a clean clone of commit 5d27744 (the scan chain and supply checks in CI, with the RTL of release 1.7) passed in 1,819 s on 2026-12-24, beside the release run's last detailed-routing iterations, ECO and final stages. `.ci/run` on a clean clone of commit 75698f4 (the release 1.6 records) passed in 1,516 s on 2026-12-23 with nothing beside it. `.ci/run` on a clean clone of commit 061d789 (release 1.6) passed in 1,578 s on 2026-12-23, beside the release run's last minutes of detailed routing, its ECO, final stage and views. `.ci/run` on a clean clone of commit 93a00b5 passed in 1,632 s, beside another run's global routing. CI on the landing of commit fe554cc passed in 2,516 s, on that of commit 59abb29 in 2,791 s, on that of commit 1314cae in 1,530 s, `.ci/run` on a clean clone of commit ceae4ed in 1,429 s, and on the landing of commit a81452a took 4,915 s; in run release-1.0 the placement report, with the
+`.ci/run` on a clean clone of commit 20b46bd (the trunk repair probe and the routed DRC check) passed in 2,116 s on 2026-12-24, beside run 10 of that probe (12 threads of detailed routing). `.ci/run` on a clean clone of commit 67225ab (the release 1.7 records) passed in 1,563 s on 2026-12-24 with nothing beside it. `.ci/run` on a clean clone of commit 5d27744 (the scan chain and supply checks in CI, with the RTL of release 1.7) passed in 1,819 s on 2026-12-24, beside the release run's last detailed-routing iterations, ECO and final stages. `.ci/run` on a clean clone of commit 75698f4 (the release 1.6 records) passed in 1,516 s on 2026-12-23 with nothing beside it. `.ci/run` on a clean clone of commit 061d789 (release 1.6) passed in 1,578 s on 2026-12-23, beside the release run's last minutes of detailed routing, its ECO, final stage and views. `.ci/run` on a clean clone of commit 93a00b5 passed in 1,632 s, beside another run's global routing. CI on the landing of commit fe554cc passed in 2,516 s, on that of commit 59abb29 in 2,791 s, on that of commit 1314cae in 1,530 s, `.ci/run` on a clean clone of commit ceae4ed in 1,429 s, and on the landing of commit a81452a took 4,915 s; in run release-1.0 the placement report, with the
 same inputs, took 41.9 min, most of it a global route for congestion that no CI check reads. Since commit
 c00a585 the report is a stage of its own (`make place-report`), which `make signoff` runs and CI does not. What is left is the flow through
 global placement, which the requirements place in CI; its threads are part of the stage hashes (8), and

@@ -30,8 +30,8 @@ other rule, every project check and the views read-back pass. `signoff run --rel
 the pending list holds the rules report.
 
 Release 1.7 carries an RTL change: `uci_result` raises `ue_done` in the cycle in which a UE becomes done
-(interface, cause table), so that a UE done at the ports before a core reset is counted (bench run `reset_core`). Its
-layout adds a clock skew session to the ECO stage, which slows the buffers of memories that arrive more than
+(interface, cause table), so that a UE done at the ports before a core reset is counted (bench run
+`reset_core`). Its layout adds a clock skew session to the ECO stage, which slows the buffers of memories that arrive more than
 80 ps ahead of the latest register at SS (84.8 to 75.8 ps on this layout), and a slew step that moves the
 drivers of pins over 310 ps at SS to SLVT (323.3 to 305.9 ps). Both only swap threshold voltages on the
 routed database.
@@ -152,8 +152,8 @@ Open (each also stands in `signoff/pending`), with the attempts behind each:
   without shorts. Its run 10 instead rewrote the trunk wires as `FIXED` before the full detailed routing,
   which the router does not rip up: 0 violations after 8 iterations, 0 of 758 trunk nets off M6 and M7,
   836,430 um of wire (836,380 um in release 1.7), and `scripts/check_routed_drc.tcl` passes on it. The
-  route stage does that since the commit that adds `flow/route_trunk_fixed.tcl`, but the ECO, the final stage, the rules
-  report and sign-off have not been run on such a layout. Until a release built with it passes, the block is
+  route stage does that since the commit that adds `flow/route_trunk_fixed.tcl`, but the ECO, the final
+  stage, the rules report and sign-off have not been run on such a layout. Until a release built with it passes, the block is
   not done, although release 1.7 passes sign-off.
 - Noticed and left: on this netlist the side moves of the clock tree re-drive the level-1 buffers of the
   register tree of clk_core from the main tree, which leaves `clkbuf_0_clk_core_regs` and `clkbuf_regs_1_`

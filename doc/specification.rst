@@ -608,11 +608,14 @@ reads a block's blockages once a session, at its first call, which is why the tr
 its own. The windows are common to every trunk net, while the rule allows a net below M6 only near its own
 pins, so a few trunk nets still join two pins through another net's window. A second session finds those
 nets, removes their wires, blocks M2 to M5 round each of them outside its own windows, and routes them again
-alone; on the same global routes it took the stray nets from 10 to 1 (``runs/closure-11.rst``). A third
-session rewrites every trunk wire as ``FIXED``, shape for shape, since the full detailed routing keeps
-routed nets only in its first three iterations and then rips up trunk nets near violations; it does not rip
-up a fixed net (``runs/trunk-repair-probe.rst``). The trunks keep double spacing on M6 and M7 at minimum
-width.
+alone; on the same global routes it took the stray nets from 10 to 1 (``runs/closure-11.rst``). The full
+detailed routing keeps routed nets only in its first three iterations and then rips up trunk nets near
+violations, but it does not rip up a wire of type ``FIXED``; its checks, though, skip violations between two
+fixed shapes, so only a clean trunk wire may be fixed. A third session therefore runs the router's check on
+the trunk wires alone, with every other net held back, and a fourth rewrites as ``FIXED``, opcode for
+opcode, the wire of every trunk net that the check does not name; a named net stays ``ROUTED``, for the full
+routing to repair. After the full routing every trunk wire is ``ROUTED`` again, so that the routed database
+holds no fixed signal wire. The trunks keep double spacing on M6 and M7 at minimum width.
 
 The product manufacturability rules are generated from the installed kit at build time by one script, and
 only tighten it:

@@ -16,8 +16,8 @@ CTS_INPUTS = $(FLOW_STAMPS)/place flow/config.mk <(sed '/^\# Routing/,$$d' flow/
   scripts/check_clock_pins.tcl
 GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts <(sed '/^\# Final report/,$$d' flow/config_backend.mk) \
   flow/route_pre_global.tcl flow/route_post_global.tcl
-ROUTE_INPUTS = $(FLOW_STAMPS)/global-route flow/route_trunks.tcl flow/route_trunk_strays.tcl flow/route_trunk_fixed.tcl \
-  flow/route_pre_detail.tcl scripts/product_rules.tcl \
+ROUTE_INPUTS = $(FLOW_STAMPS)/global-route flow/route_trunks.tcl flow/route_trunk_strays.tcl flow/route_trunk_check.tcl \
+  flow/route_trunk_fixed.tcl flow/trunk_wires.tcl flow/route_pre_detail.tcl scripts/product_rules.tcl \
   <(echo detailed routing threads $(ROUTE_CORES))
 ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco_extract.tcl flow/eco_skew.tcl flow/eco.tcl constraints/*.sdc /opt/signoff/sdc.tcl \
   <(sed '/^\# Final report/,$$d' flow/config_backend.mk) <(echo eco threads $(FLOW_CORES))
@@ -54,10 +54,12 @@ global-route: cts
 	  $(ORFS_BACKEND) do-5_1_grt && \
 	  $(call stage_report,5_1_grt,global_routing))
 
-# The clock trunks are routed first, in sessions of their own, their wires are made FIXED so that the full
-# detailed routing cannot rip them up (flow/route_trunk_fixed.tcl), and detailed routing starts from that
-# database: it reads the global routes from its results folder, so it is given a folder that holds the
-# trunk database under the global-route name.
+# The clock trunks are routed first, in sessions of their own. The router then checks their wires
+# (flow/route_trunk_check.tcl), and every trunk wire that it finds clean is made FIXED, so that the full
+# detailed routing cannot rip it up (flow/route_trunk_fixed.tcl); a trunk net named in a violation stays
+# ROUTED, for the full routing to repair. Detailed routing starts from that database: it reads the global
+# routes from its results folder, so it is given a folder that holds the trunk database under the
+# global-route name. After it, every trunk wire is ROUTED again.
 TRUNK_RESULTS = $(FLOW_RESULTS)/trunks
 
 route: global-route
@@ -71,11 +73,19 @@ route: global-route
 	    RUN_SCRIPT=$(CURDIR)/flow/route_trunk_strays.tcl RUN_LOG_NAME_STEM=5_2_route_trunk_strays \
 	    TRUNK_DB=$(TRUNK_RESULTS)/5_1_grt.odb && \
 	  grep -q "^Trunk strays: done" $(FLOW_LOGS)/5_2_route_trunk_strays.log && \
+	  $(ORFS_BACKEND) NUM_CORES=$(ROUTE_CORES) RESULTS_DIR=$(TRUNK_RESULTS) run \
+	    RUN_SCRIPT=$(CURDIR)/flow/route_trunk_check.tcl RUN_LOG_NAME_STEM=5_2_route_trunk_check \
+	    CHECK_REPORT=$(FLOW_REPORTS)/5_route_trunk_check.txt && \
+	  grep -q "^Trunk check: done" $(FLOW_LOGS)/5_2_route_trunk_check.log && \
 	  $(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/route_trunk_fixed.tcl RUN_LOG_NAME_STEM=5_2_route_trunk_fixed \
-	    FIX_IN=$(TRUNK_RESULTS)/5_1_grt.odb FIX_OUT=$(TRUNK_RESULTS)/5_1_grt.odb && \
+	    FIX_IN=$(TRUNK_RESULTS)/5_1_grt.odb FIX_OUT=$(TRUNK_RESULTS)/5_1_grt.odb FIX_TYPE=FIXED \
+	    FIX_HOLD_REPORT=$(FLOW_REPORTS)/5_route_trunk_check.txt && \
 	  grep -q "^Trunk fixed: done" $(FLOW_LOGS)/5_2_route_trunk_fixed.log && \
 	  $(ORFS_BACKEND) NUM_CORES=$(ROUTE_CORES) RESULTS_DIR=$(TRUNK_RESULTS) do-5_2_route && \
 	  mv $(TRUNK_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route.odb && \
+	  $(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/route_trunk_fixed.tcl RUN_LOG_NAME_STEM=5_2_route_trunk_routed \
+	    FIX_IN=$(FLOW_RESULTS)/5_2_route.odb FIX_OUT=$(FLOW_RESULTS)/5_2_route.odb FIX_TYPE=ROUTED && \
+	  grep -q "^Trunk fixed: done" $(FLOW_LOGS)/5_2_route_trunk_routed.log && \
 	  cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb && \
 	  $(ORFS_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc)
 

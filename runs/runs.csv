@@ -52,4 +52,5 @@ polar-cycles-probe,502c9fe,"scratch: top-level testbench with scratch cases of o
 push-timing-probe,502c9fe,"scratch: apb_regs and the reset synchronizers in a scratch bench, and the top-level testbench at 9 clock phases",,,,,,,,"accepted PUSH 7 clk_apb cycles in every trial; latest end edge 13 after a core reset; APB reset flush ends at edge 6, rejection at edge 8"
 release-1.7,170007d,"make signoff on a clean clone from an empty build folder, in four invocations as the release's commits came",0.0074,0.0,0.00225,0,0,,101984,"SIGNOFF PASS (27 checks); ue_done RTL change; ECO skew session 84.8 to 75.8 ps and slew step 323.3 to 305.9 ps; setup +7.4 ps SS after 121 swaps (-25.8 ps before); hold +2.3 ps FF; clock slew 59.19 ps; clk_core port skew 37.6 ps; rules report fails: 2 of 758 trunk nets 2.1 um off M6/M7; views read back"
 trunk-repair-probe,170007d,"scratch: runs/probes/trunk_repair.tcl on 5_2_route_drt.odb of run release-1.7, nine settings",,,,,,,,"2 stray trunk nets (2.12 um by the probe's measure): no blockage gives 0 violations and 5.25 um; M4/M5 blocked along the nets gives 0 strays and 11 shorts or spacing violations at one clk_iq buffer pin; not in the flow; scripts/check_routed_drc.tcl 0 violations on the same database, FAIL on a changed copy"
-trunk-repair-probe-10,170007d,"scratch: trunk wires of release 1.7's trunk database rewritten FIXED, then do-5_2_route with the configuration of 170007d, 12 threads",,,,0,0,,,"0 of 758 trunk nets off M6/M7 (2 nets, 2.12 um in release 1.7); 8 iterations; 836,430 um of wire; scripts/check_routed_drc.tcl PASS; no ECO, final, rules or sign-off run on it"
+trunk-repair-probe-10,170007d,"scratch: trunk wires of release 1.7's trunk database rewritten FIXED, then do-5_2_route with the configuration of 170007d, 12 threads",,,,0,0,,,"0 of 758 trunk nets off M6/M7 (2 nets, 2.12 um in release 1.7); 8 iterations; 836,430 um of wire; scripts/check_routed_drc.tcl PASS; not a clean result: the rewrite put every trunk patch at the origin and the router does not check fixed against fixed shapes; no ECO, final, rules or sign-off run on it"
+trunk-check,ea3f622,"make signoff in a folder that started empty (synthesis to global routing on 2660497, same inputs); after the final stage the remaining targets run side by side",0.0065,0.0,0.0021,0,0,,,"trunk check named 7 of 758 trunk nets in 8 violations (the shorts and routing items of the failed build of 2660497), 751 fixed; full routing 14 iterations to 0 violations, 836,289 um; rules report fails: 1 trunk net 0.3 um off M6/M7; check_routed_drc FAIL: 11 M6/M7 spacing violations next to trunk wires; ECO setup +6.5 ps SS, hold +2.1 ps FF (ECO timing); skew 76.7 ps SS; SIGNOFF PASS (28 checks), setup +6.5 ps SS and hold +2.1 ps FF by sign-off"

@@ -6,8 +6,8 @@ nets that leave M6 and M7 beyond pin access on release 1.7 (the only failure of 
 touching any other net (runs 1 to 9), and then kept the trunk wires from being ripped up in the full routing
 (run 10). Runs 1 to 9 read ``5_2_route_drt.odb`` of run release-1.7 (the full detailed routing
 of commit 170007d, before fill) with ``runs/probes/trunk_repair.tcl`` or an earlier state of it, and wrote a
-scratch database. None of runs 1 to 9 gave a clean result, and none entered the flow. Run 10 did, and is the
-flow's route stage now; the rules report item stays open until a release is built with it.
+scratch database. None of runs 1 to 9 gave a clean result, and none entered the flow. Run 10 did, with two
+faults that its figures did not show (end of its section); the route stage has changed since.
 
 Before the session, by the probe's measure (every metal box of the wire below M6 that lies beyond 1.0 um of
 all of the net's pins, vias included), 2 of 758 trunk nets carry 2.12 um: ``clknet_1_0_0_clk_iq`` 1.86 um
@@ -120,8 +120,19 @@ full detailed routing then ran as the flow runs it (``do-5_2_route`` with the co
 
 ``scripts/check_routed_drc.tcl`` on the database of run 10: ``Routed DRC: 0 violations, 0 unrouted nets with
 two or more pins``, ``Routed DRC: PASS``. Not done on it: fill, the ECO, the
-final stage, the views, the rules report and sign-off. The flow runs the rewrite as a session of the route
-stage since the commit that adds ``flow/route_trunk_fixed.tcl``; no release has been built with it.
+final stage, the views, the rules report and sign-off.
+
+These figures do not show a clean trunk routing. The rewrite of run 10 took each patch rectangle's offsets
+from the wire's shape at the patch's index, which reads 0 0 0 0, so every patch of the 758 trunk wires lay
+at the origin; the comparison of path-iterator boxes leaves patches out and did not see it. And the router's
+check, inside detailed routing and in ``scripts/check_routed_drc.tcl``, skips violations between two fixed
+shapes, so the fixed trunk wires were judged neither against each other nor against supply straps,
+blockages and pins. ``make signoff`` on a clean checkout of commit 2660497, whose route stage ran that
+rewrite, failed sign-off on 3,221 wires of the database missing from the GDS (reported at the origin on M2),
+363 ``V1.M2.EN.2`` markers, 3 shorts and routing violations on trunk nets. The route stage now reads the
+offsets from the wire's data, fixes only the trunk wires that the router's check finds clean, and makes
+every trunk wire ``ROUTED`` again after the full routing (``flow/route_trunk_check.tcl``,
+``flow/route_trunk_fixed.tcl``).
 
 Routed design-rule check
 ------------------------

@@ -41,10 +41,21 @@ resize step with `global_connect`, since the new supply check found the 35 buffe
 supply connections on the placed database. Release 1.7 was built without it. Its clock-tree stage connects
 those pins itself, and a scratch detailed placement with them connected gave the same DEF as the release's,
 so the release layout is the one that the flow now builds up to the route stage. The route stage itself
-changed after release 1.7: it now rewrites the trunk wires as `FIXED` before the full detailed routing
-(`flow/route_trunk_fixed.tcl`), which on release 1.7's trunk database left no trunk net off M6 and M7 and no
-violation (run trunk-repair-probe, run 10); no release has been built with it, so the rules report of a
-release still fails. Every figure below comes from run release-1.7 unless its source says otherwise.
+changed after release 1.7. After the two trunk sessions it runs the router's check on the trunk wires alone
+(`flow/route_trunk_check.tcl`), rewrites as `FIXED` the wire of every trunk net that the check does not
+name, so that the full detailed routing cannot rip it up, and makes every trunk wire `ROUTED` again after
+that routing (`flow/route_trunk_fixed.tcl`). The router skips violations between two fixed shapes, so a
+trunk wire with a violation stays `ROUTED`, for the full routing to repair. `make signoff` on commit 2660497,
+whose route stage fixed every trunk wire and wrote each trunk patch rectangle at the origin, fails sign-off on
+lvs, drc and routing. Run trunk-check (`runs/trunk-check.rst`) built commit ea3f622 with `make signoff` in a
+folder that started empty: the trunk check named 7 of 758 trunk nets in 8 violations, exactly the shorts and
+routing items of that failure, and left them `ROUTED`; the full routing ended with 0 violations; sign-off
+passes on it (SIGNOFF PASS, 28 checks passed; setup +6.5 ps at SS, hold +2.1 ps at FF). Its rules report
+fails on 1 trunk net with 0.3 um off M6 and M7 (release 1.7: 2 nets, 2.1 um), and
+`scripts/check_routed_drc.tcl` fails on its routed database with 11 metal spacing violations on M6 and M7,
+each between a trunk wire and another net closer than the trunk rule's double spacing, which the full
+routing did not see while the trunk wires were fixed. Both stand open below. No release is tagged from this
+run. Every figure below comes from run release-1.7 unless its source says otherwise.
 
 Releases 1.0 (tag `v1.0`, commit ce47577) to 1.6 (`v1.6`, 061d789) stay available; 1.1 (`v1.1`, 544dea4),
 1.2 (`v1.2`, 43053ff), 1.3 (`v1.3`, eea7ac2), 1.4 (`v1.4`, 35c8a6c) and 1.5 (`v1.5`, 84aa3d9) lie between.
@@ -110,7 +121,8 @@ Closed:
   clean clone (releases 1.6 and 1.7 and run closure-11 from an empty build folder; releases 1.2 to 1.5 on
   build folders whose earliest stages had the same inputs), the views read back, routing, DRC, LVS by
   tracing, IR drop and power passing.
-- Sign-off: SIGNOFF PASS on release 1.7 (and on releases 1.4 to 1.6), all 27 checks that apply.
+- Sign-off: SIGNOFF PASS on release 1.7 (and on releases 1.4 to 1.6), all 27 checks that apply, and on the
+  build of commit ea3f622 (run trunk-check), 28 checks passed, with lvs, drc and routing clean.
 - Setup and hold at SS and FF in both modes (release-1.7): the ECO stage swaps cells between SLVT, LVT and
   RVT on the extracted routed database, which moves no wire (`runs/closure-04.rst`); 119 swaps took setup
   from -25.8 to +7.4 ps, and sign-off read the same figures. The global-route stage times the input ports
@@ -133,8 +145,8 @@ Closed:
 
 Open (each also stands in `signoff/pending`), with the attempts behind each:
 
-- Clock trunk layers, in the rules report: 2 of 758 trunk nets with 2.1 um off M6 and M7 in release 1.7
-  (2 of 943, 1.9 um in release 1.6; 34 nets, 40.1 um in release 1.5; 65 nets, 285.1 um in release 1.4). Attempts: a double-width trunk rule (route-02),
+- Clock trunk layers, in the rules report: 1 of 758 trunk nets with 0.3 um off M6 and M7 in run
+  trunk-check; 2 of 758 trunk nets with 2.1 um in release 1.7 (2 of 943, 1.9 um in release 1.6; 34 nets, 40.1 um in release 1.5; 65 nets, 285.1 um in release 1.4). Attempts: a double-width trunk rule (route-02),
   trees on the ports' nets only at minimum width and double spacing (route-05), trunk guides lifted to M6
   and M7 (`runs/closure-02.rst`, `runs/closure-03.rst`: 1,271.1 to 245.3 um), trunk guides opened round the
   reserved groups (`runs/closure-05.rst`, `runs/closure-06.rst`: 82.9 um at best), and, in the flow since
@@ -149,12 +161,21 @@ Open (each also stands in `signoff/pending`), with the attempts behind each:
   (`runs/trunk-repair-probe.rst`) first rerouted the two nets on the routed database with every other net
   held: without blockages the result was clean but the nets strayed further (5.25 um); with M4 and M5
   blocked along them, `clknet_1_0_0_clk_iq` could not reach its buffer pin under the IQ band's M6 wires
-  without shorts. Its run 10 instead rewrote the trunk wires as `FIXED` before the full detailed routing,
-  which the router does not rip up: 0 violations after 8 iterations, 0 of 758 trunk nets off M6 and M7,
-  836,430 um of wire (836,380 um in release 1.7), and `scripts/check_routed_drc.tcl` passes on it. The
-  route stage does that since the commit that adds `flow/route_trunk_fixed.tcl`, but the ECO, the final
-  stage, the rules report and sign-off have not been run on such a layout. Until a release built with it passes, the block is
-  not done, although release 1.7 passes sign-off.
+  without shorts. Its run 10 rewrote the trunk wires as `FIXED` before the full detailed routing, which the router does not
+  rip up, but put their patch rectangles at the origin, and the router does not check fixed shapes against
+  each other, so its clean figures say nothing of the trunk wires. The route stage now fixes only the trunk
+  wires that the router's check finds clean (above). In run trunk-check, that left 1 of 758 trunk nets
+  off M6 and M7: `clknet_3_4__leaf_clk_core_regs`, 0.3 um, its first piece 0.15 um on M5. It is one of the
+  7 that the check named (a V6 cut spacing and an M6 spacing violation after the trunk sessions), which
+  the full routing rerouted. `clknet_1_0_0_clk_iq` stayed fixed and on M6 and M7.
+- Trunk rule spacing, in run trunk-check: `scripts/check_routed_drc.tcl` on the routed database (all wires
+  `ROUTED` again) finds 11 metal spacing violations on M6 and M7, each between a trunk wire and another net
+  (for example `net15267` and `clknet_4_12__leaf_clk_core` at 186.68, 58.27 um on M6). The trunk rule
+  asks for double spacing on M6 and M7; while the trunk wires were fixed, the full routing put other nets at
+  less than that beside them and did not report it. Sign-off's routing check holds nets with a
+  non-default rule to the LEF's spacing only, and passes. Not yet repaired: an
+  incremental detailed routing after the trunk wires are `ROUTED` again, or a wider blockage round the fixed
+  wires, are the candidates; neither was tried.
 - Noticed and left: on this netlist the side moves of the clock tree re-drive the level-1 buffers of the
   register tree of clk_core from the main tree, which leaves `clkbuf_0_clk_core_regs` and `clkbuf_regs_1_`
   driving nothing (the trunk sessions and the rules report pass such a net over). The buffers are not removed.
@@ -162,6 +183,10 @@ Open (each also stands in `signoff/pending`), with the attempts behind each:
   database of release 1.7, where its check inside detailed routing and the project's
   `scripts/check_routed_drc.tcl` report 0 and sign-off's DRC passes (`runs/trunk-repair-probe.rst`). Not
   traced.
+- Weakness of a project check: `scripts/check_routed_drc.tcl` runs the router's own check, which skips
+  violations between two fixed shapes (supply straps, blockages, pins and `FIXED` wires). On the routed
+  database that the route stage leaves, whose signal wires are all `ROUTED`, only violations among straps,
+  blockages and pins go unchecked by it (`tests/cases/checks/README.rst`).
 - The cell count is above the requirement's estimate of 50,000 placed instances. `PE_PER_PATH` = 2 would
   save only 4.5% and miss the cycle requirement, so 4 stays (`runs/synth-01.rst`).
 - Not traced: the IQ clock's latency on the global routes rose by about 44 ps between scratch runs s6 and s7

@@ -615,7 +615,12 @@ fixed shapes, so only a clean trunk wire may be fixed. A third session therefore
 the trunk wires alone, with every other net held back, and a fourth rewrites as ``FIXED``, opcode for
 opcode, the wire of every trunk net that the check does not name; a named net stays ``ROUTED``, for the full
 routing to repair. After the full routing every trunk wire is ``ROUTED`` again, so that the routed database
-holds no fixed signal wire. The trunks keep double spacing on M6 and M7 at minimum width.
+holds no fixed signal wire. Beside a fixed wire the router holds other nets to the LEF's spacing, not to the
+trunk rule's, so a last session runs the router again on the database with every wire ``ROUTED``, from its
+wires: it repairs what the trunk rule then finds, with each trunk net guided only by the global routing
+cells and layers that its wire already covers. The router's own check of the result, with every wire
+``ROUTED``, must find no violation, or the route stage fails. The trunks keep double spacing on M6 and M7
+at minimum width.
 
 The product manufacturability rules are generated from the installed kit at build time by one script, and
 only tighten it:

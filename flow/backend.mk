@@ -19,7 +19,7 @@ GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts <(sed '/^\# Final report/,$$d' flow/con
 ROUTE_INPUTS = $(FLOW_STAMPS)/global-route flow/route_trunks.tcl flow/route_trunk_strays.tcl flow/route_trunk_check.tcl \
   flow/route_trunk_fixed.tcl flow/trunk_wires.tcl flow/route_pre_detail.tcl scripts/product_rules.tcl \
   <(echo detailed routing threads $(ROUTE_CORES))
-ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco_extract.tcl flow/eco_skew.tcl flow/eco.tcl constraints/*.sdc /opt/signoff/sdc.tcl \
+ECO_INPUTS = $(FLOW_STAMPS)/route-repair flow/eco_extract.tcl flow/eco_skew.tcl flow/eco.tcl constraints/*.sdc /opt/signoff/sdc.tcl \
   <(sed '/^\# Final report/,$$d' flow/config_backend.mk) <(echo eco threads $(FLOW_CORES))
 FINAL_INPUTS = $(FLOW_STAMPS)/eco flow/config_backend.mk flow/final_pre.tcl flow/final_report.tcl \
   flow/cts_report.tcl
@@ -27,7 +27,7 @@ VIEWS_INPUTS = $(FLOW_STAMPS)/final flow/views_abstract.tcl flow/views_liberty.t
   flow/views_sdc.tcl constraints/*.sdc /opt/signoff/sdc.tcl
 RULES_INPUTS = $(FLOW_STAMPS)/final scripts/rules_report.tcl scripts/product_rules.tcl
 
-.PHONY: cts global-route route eco final views rules routed-image
+.PHONY: cts global-route route route-repair routed-drc eco final views rules routed-image
 
 # Report a stage at each corner in a session of its own. $(1) stage, $(2) parasitics
 define stage_report
@@ -59,11 +59,11 @@ global-route: cts
 # detailed routing cannot rip it up (flow/route_trunk_fixed.tcl); a trunk net named in a violation stays
 # ROUTED, for the full routing to repair. Detailed routing starts from that database: it reads the global
 # routes from its results folder, so it is given a folder that holds the trunk database under the
-# global-route name. After it, every trunk wire is ROUTED again.
+# global-route name. After it, every trunk wire is ROUTED again (5_2_route_drt.odb).
 TRUNK_RESULTS = $(FLOW_RESULTS)/trunks
 
 route: global-route
-	$(call flow_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,\
+	$(call flow_stage,route,$(ROUTE_INPUTS),$(FLOW_RESULTS)/5_2_route_drt.odb,\
 	  rm -rf $(TRUNK_RESULTS) && mkdir -p $(TRUNK_RESULTS) && \
 	  $(ORFS_BACKEND) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/route_trunks.tcl \
 	    RUN_LOG_NAME_STEM=5_2_route_trunks TRUNK_DB=$(TRUNK_RESULTS)/5_1_grt.odb && \
@@ -82,16 +82,42 @@ route: global-route
 	    FIX_HOLD_REPORT=$(FLOW_REPORTS)/5_route_trunk_check.txt && \
 	  grep -q "^Trunk fixed: done" $(FLOW_LOGS)/5_2_route_trunk_fixed.log && \
 	  $(ORFS_BACKEND) NUM_CORES=$(ROUTE_CORES) RESULTS_DIR=$(TRUNK_RESULTS) do-5_2_route && \
-	  mv $(TRUNK_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route.odb && \
+	  mv $(TRUNK_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb && \
 	  $(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/route_trunk_fixed.tcl RUN_LOG_NAME_STEM=5_2_route_trunk_routed \
-	    FIX_IN=$(FLOW_RESULTS)/5_2_route.odb FIX_OUT=$(FLOW_RESULTS)/5_2_route.odb FIX_TYPE=ROUTED && \
-	  grep -q "^Trunk fixed: done" $(FLOW_LOGS)/5_2_route_trunk_routed.log && \
-	  cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_drt.odb && \
+	    FIX_IN=$(FLOW_RESULTS)/5_2_route_drt.odb FIX_OUT=$(FLOW_RESULTS)/5_2_route_drt.odb FIX_TYPE=ROUTED && \
+	  grep -q "^Trunk fixed: done" $(FLOW_LOGS)/5_2_route_trunk_routed.log)
+
+# While the trunk wires are FIXED, the full routing holds the nets beside them to the LEF's spacing, not
+# to the trunk rule's. The router runs once more on the database with every wire ROUTED, which repairs
+# what the trunk rule finds (flow/route_repair.tcl), and its own check of the result must find nothing
+# (routed-drc) before the filler cells go in.
+ROUTE_REPAIR_INPUTS = $(FLOW_STAMPS)/route flow/route_repair.tcl flow/trunk_wires.tcl scripts/check_routed_drc.tcl \
+  <(echo detailed routing threads $(ROUTE_CORES))
+
+route-repair: route
+	$(call flow_stage,route-repair,$(ROUTE_REPAIR_INPUTS),$(FLOW_RESULTS)/5_route.odb,\
+	  $(ORFS_BACKEND) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl \
+	    RUN_LOG_NAME_STEM=5_2_route_repair && \
+	  grep -q "^Route repair: done" $(FLOW_LOGS)/5_2_route_repair.log && \
+	  $(MAKE) routed-drc && \
 	  $(ORFS_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# The router's check of a routed database with every wire ROUTED (scripts/check_routed_drc.tcl); fails on
+# any violation or unrouted net
+ROUTED_DRC_DB     ?= $(FLOW_RESULTS)/5_2_route.odb
+ROUTED_DRC_REPORT ?= $(FLOW_REPORTS)/5_route_drc_check.rpt
+ROUTED_DRC_LOG    ?= $(FLOW_LOGS)/5_2_route_drc_check.log
+
+routed-drc:
+	@mkdir -p $(dir $(ROUTED_DRC_REPORT)) $(dir $(ROUTED_DRC_LOG))
+	ROUTED_DRC_DB=$(ROUTED_DRC_DB) ROUTED_DRC_REPORT=$(ROUTED_DRC_REPORT) NUM_CORES=$(ROUTE_CORES) \
+	  openroad -no_splash -exit scripts/check_routed_drc.tcl > $(ROUTED_DRC_LOG) 2>&1; status=$$?; \
+	  grep "^Routed DRC" $(ROUTED_DRC_LOG); \
+	  test $$status -eq 0 && grep -q "^Routed DRC: PASS" $(ROUTED_DRC_LOG)
 
 # Repair the last setup and hold misses on the routed database by threshold voltage
 # The swaps keep every wire, so the final stage reads the ECO's database as the routed one.
-eco: route
+eco: route-repair
 	$(call flow_stage,eco,$(ECO_INPUTS),$(FLOW_RESULTS)/5_route.odb,\
 	  $(ORFS_BACKEND) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_3_eco_extract && \
 	  grep -q "^ECO extraction: done" $(FLOW_LOGS)/5_3_eco_extract.log && \

@@ -3,8 +3,11 @@
 # Every net keeps its wire, and every net but one loses its route guides, so that the router has nothing to
 # route (it needs one net with guides to start, and takes a routed net as fixed in its first iteration). Its
 # one iteration then only checks every shape, with the router's rules, and reports what it finds. The
-# database is not written back. A session of its own sees the database's obstructions as they are; the
-# router reads them once a session.
+# router skips violations between two fixed shapes, and holds a net beside a FIXED wire to the LEF's
+# spacing only, so every signal wire with a FIXED path is first rewritten as ROUTED, shape for shape
+# (flow/trunk_wires.tcl): a net's non-default rule then counts against its neighbours. The database is
+# not written back. A session of its own sees the database's obstructions as they are; the router reads
+# them once a session.
 #
 # Run from the repository root:
 #   ROUTED_DRC_DB=<routed odb> ROUTED_DRC_REPORT=<report> NUM_CORES=<n> \
@@ -16,9 +19,27 @@ foreach name {ROUTED_DRC_DB ROUTED_DRC_REPORT NUM_CORES} {
     error "Routed DRC: $name is not set"
   }
 }
+source [file join [file dirname [info script]] .. flow trunk_wires.tcl]
 read_db $::env(ROUTED_DRC_DB)
 set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
+
+# Every signal wire ROUTED
+set rewritten 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getWire] == "NULL" } {
+    continue
+  }
+  if { "FIXED" ni [trunk_wire_types [$net getWire]] } {
+    continue
+  }
+  set differs [trunk_wire_rewrite $net ROUTED]
+  if { $differs != "" } {
+    error "Routed DRC: net [$net getName] rewritten as ROUTED: $differs"
+  }
+  incr rewritten
+}
+puts "Routed DRC: $rewritten nets with FIXED wire rewritten as ROUTED"
 
 set kept ""
 set removed 0

@@ -88,16 +88,21 @@ route: global-route
 	  grep -q "^Trunk fixed: done" $(FLOW_LOGS)/5_2_route_trunk_routed.log)
 
 # While the trunk wires are FIXED, the full routing holds the nets beside them to the LEF's spacing, not
-# to the trunk rule's. The router runs once more on the database with every wire ROUTED, which repairs
-# what the trunk rule finds (flow/route_repair.tcl), and its own check of the result must find nothing
+# to the trunk rule's. The router's check of the database with every wire ROUTED names what the trunk rule
+# then finds (a failing check is expected here, a check that did not run is not), the router routes the
+# other nets named in it anew (flow/route_repair.tcl), and its own check of the result must find nothing
 # (routed-drc) before the filler cells go in.
 ROUTE_REPAIR_INPUTS = $(FLOW_STAMPS)/route flow/route_repair.tcl flow/trunk_wires.tcl scripts/check_routed_drc.tcl \
   <(echo detailed routing threads $(ROUTE_CORES))
 
 route-repair: route
 	$(call flow_stage,route-repair,$(ROUTE_REPAIR_INPUTS),$(FLOW_RESULTS)/5_route.odb,\
+	  $(MAKE) routed-drc ROUTED_DRC_DB=$(FLOW_RESULTS)/5_2_route_drt.odb \
+	    ROUTED_DRC_REPORT=$(FLOW_REPORTS)/5_route_drc_before_repair.rpt \
+	    ROUTED_DRC_LOG=$(FLOW_LOGS)/5_2_route_drc_before_repair.log; \
+	  grep -Eq "^Routed DRC: [0-9]+ violations" $(FLOW_LOGS)/5_2_route_drc_before_repair.log && \
 	  $(ORFS_BACKEND) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl \
-	    RUN_LOG_NAME_STEM=5_2_route_repair && \
+	    RUN_LOG_NAME_STEM=5_2_route_repair REPAIR_DRC_REPORT=$(FLOW_REPORTS)/5_route_drc_before_repair.rpt && \
 	  grep -q "^Route repair: done" $(FLOW_LOGS)/5_2_route_repair.log && \
 	  $(MAKE) routed-drc && \
 	  $(ORFS_BACKEND) do-5_3_fillcell do-5_route do-5_route.sdc)

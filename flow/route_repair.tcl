@@ -2,15 +2,19 @@
 #
 # The full detailed routing runs with the clean trunk wires FIXED (flow/route_trunk_fixed.tcl). Beside a
 # fixed wire the router holds other nets to the LEF's spacing only, not to the trunk rule's double
-# spacing, and reports nothing. Once every trunk wire is ROUTED again, the router sees the trunk rule on
-# every trunk wire: this session runs it again on that database, from its wires, so that it finds those
-# violations and repairs them, and writes the database that the rest of the flow reads. The routed
-# database is then checked in a session of its own (scripts/check_routed_drc.tcl).
+# spacing, and reports nothing. With every trunk wire ROUTED again, the router's check
+# (scripts/check_routed_drc.tcl, run on 5_2_route_drt.odb before this session) names those violations.
+# This session removes the wire of every net named in them that does not carry the trunk rule, and runs
+# the router again from the database's wires: it routes those nets anew, and a ROUTED wire's non-default
+# spacing counts in its costs for them, so that they keep the trunk rule's spacing from the trunk wires.
+# The trunk wires are left as they are unless a violation is still left after the router's first
+# iterations, in which case it may reroute trunk nets too, within the guides given below.
 #
-# The log names every trunk net whose wire the repair changed; the rules report counts their wire off M6
-# and M7 on the final database.
+# The log names every trunk net whose wire the session changed; the rules report counts trunk wire off
+# M6 and M7 on the final database. The result is checked in a session of its own (routed-drc).
 #
-# Inputs: RESULTS_DIR with 5_2_route_drt.odb (every wire ROUTED) and 5_1_grt.sdc, NUM_CORES.
+# Inputs: RESULTS_DIR with 5_2_route_drt.odb (every wire ROUTED) and 5_1_grt.sdc, REPAIR_DRC_REPORT (the
+# router's check of that database), NUM_CORES.
 # Output: RESULTS_DIR/5_2_route.odb, REPORTS_DIR/5_route_drc_repair.rpt.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -37,10 +41,10 @@ puts "Route repair: [dict size $before] trunk nets, every wire ROUTED"
 # Guide each trunk net along its own wire
 # The trunk sessions gave each trunk net one guide on M6 and one on M7 over the box of its pins, up to the
 # whole core. Once few violations are left, the router repairs them in workers that cover the guides of
-# the nets named in them; over such a guide the worker's grid overflows, and the router stops with
-# 'vector::_M_fill_insert' (as it did on the first run of this session). Each trunk net's guides are
-# therefore replaced by the global routing cells that its wire covers, layer by layer, with both layers of
-# every via, so that a repair moves a trunk wire only within the cells and layers that it already uses.
+# the nets named in them, and over such a guide it stops with 'vector::_M_fill_insert'. Each trunk net's
+# guides are therefore replaced by the global routing cells that its wire covers, layer by layer, with
+# both layers of every via, so that a repair moves a trunk wire only within the cells and layers that it
+# already uses.
 set grid [$block getGCellGrid]
 set grid_xs [lsort -integer [$grid getGridX]]
 set grid_ys [lsort -integer [$grid getGridY]]
@@ -101,6 +105,56 @@ foreach net [trunk_wire_nets $block] {
   }
 }
 puts "Route repair: trunk guides replaced, $guides_before over the pins' boxes, $guides_after along the wires"
+
+# Remove the wire of every net that the check names and that does not carry the trunk rule
+# Names are compared without the backslashes that escape their brackets.
+if { ![info exists ::env(REPAIR_DRC_REPORT)] || ![file exists $::env(REPAIR_DRC_REPORT)] } {
+  error "Route repair: no report of the router's check (REPAIR_DRC_REPORT)"
+}
+set nets_by_name [dict create]
+foreach net [$block getNets] {
+  dict set nets_by_name [string map {\\ {}} [$net getName]] $net
+}
+set input [open $::env(REPAIR_DRC_REPORT) r]
+set violations 0
+set sources 0
+set removed [dict create]
+set trunk_named [dict create]
+while { [gets $input line] >= 0 } {
+  if { [string match "violation type:*" $line] } {
+    incr violations
+    continue
+  }
+  if { ![regexp {^\s*srcs:(.*)$} $line -> list] } {
+    continue
+  }
+  incr sources
+  foreach source [regexp -all -inline {\S+} [string map {\\ {}} $list]] {
+    if { ![regexp {^net:(.+)$} $source -> name] } {
+      continue
+    }
+    if { ![dict exists $nets_by_name $name] } {
+      error "Route repair: the check names net $name, which the database does not hold"
+    }
+    set net [dict get $nets_by_name $name]
+    set rule [$net getNonDefaultRule]
+    if { $rule != "NULL" && [$rule getName] == "clock_trunk" } {
+      dict set trunk_named $name 1
+      continue
+    }
+    if { [$net isSpecial] || [dict exists $removed $name] || [$net getWire] == "NULL" } {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    dict set removed $name 1
+  }
+}
+close $input
+if { $sources != $violations } {
+  error "Route repair: $violations violations but $sources source lines in $::env(REPAIR_DRC_REPORT)"
+}
+puts "Route repair: the check named $violations violations; wires of [dict size $removed] other nets removed:\
+  [lsort [dict keys $removed]]; trunk nets named: [lsort [dict keys $trunk_named]]"
 
 set drc_report $::env(REPORTS_DIR)/5_route_drc_repair.rpt
 file delete $drc_report

@@ -616,11 +616,14 @@ the trunk wires alone, with every other net held back, and a fourth rewrites as 
 opcode, the wire of every trunk net that the check does not name; a named net stays ``ROUTED``, for the full
 routing to repair. After the full routing every trunk wire is ``ROUTED`` again, so that the routed database
 holds no fixed signal wire. Beside a fixed wire the router holds other nets to the LEF's spacing, not to the
-trunk rule's, so a last session runs the router again on the database with every wire ``ROUTED``, from its
-wires: it repairs what the trunk rule then finds, with each trunk net guided only by the global routing
-cells and layers that its wire already covers. The router's own check of the result, with every wire
-``ROUTED``, must find no violation, or the route stage fails. The trunks keep double spacing on M6 and M7
-at minimum width.
+trunk rule's, so its check then runs on that database and names the nets that stand closer to a trunk
+wire than the trunk rule allows. A last session removes their wires and runs the router again from the
+database's wires: it routes them anew, and its costs for a ``ROUTED`` wire include that net's rule, so they
+keep the trunk rule's spacing from the trunk wires. It repairs what else it then finds, rerouting trunk
+nets where it must, each guided by the global routing cells that its wire covers, since over a trunk guide
+as wide as the net's pins the router's repair in tiles stops. The router's own check of the result, with
+every wire ``ROUTED``, must find no violation, or the route stage fails. The trunks keep double spacing on
+M6 and M7 at minimum width.
 
 The product manufacturability rules are generated from the installed kit at build time by one script, and
 only tighten it:

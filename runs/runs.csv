@@ -54,3 +54,5 @@ release-1.7,170007d,"make signoff on a clean clone from an empty build folder, i
 trunk-repair-probe,170007d,"scratch: runs/probes/trunk_repair.tcl on 5_2_route_drt.odb of run release-1.7, nine settings",,,,,,,,"2 stray trunk nets (2.12 um by the probe's measure): no blockage gives 0 violations and 5.25 um; M4/M5 blocked along the nets gives 0 strays and 11 shorts or spacing violations at one clk_iq buffer pin; not in the flow; scripts/check_routed_drc.tcl 0 violations on the same database, FAIL on a changed copy"
 trunk-repair-probe-10,170007d,"scratch: trunk wires of release 1.7's trunk database rewritten FIXED, then do-5_2_route with the configuration of 170007d, 12 threads",,,,0,0,,,"0 of 758 trunk nets off M6/M7 (2 nets, 2.12 um in release 1.7); 8 iterations; 836,430 um of wire; scripts/check_routed_drc.tcl PASS; not a clean result: the rewrite put every trunk patch at the origin and the router does not check fixed against fixed shapes; no ECO, final, rules or sign-off run on it"
 trunk-check,ea3f622,"make signoff in a folder that started empty (synthesis to global routing on 2660497, same inputs); after the final stage the remaining targets run side by side",0.0065,0.0,0.0021,0,0,,,"trunk check named 7 of 758 trunk nets in 8 violations (the shorts and routing items of the failed build of 2660497), 751 fixed; full routing 14 iterations to 0 violations, 836,289 um; rules report fails: 1 trunk net 0.3 um off M6/M7; check_routed_drc FAIL: 11 M6/M7 spacing violations next to trunk wires; ECO setup +6.5 ps SS, hold +2.1 ps FF (ECO timing); skew 76.7 ps SS; SIGNOFF PASS (28 checks), setup +6.5 ps SS and hold +2.1 ps FF by sign-off"
+trunk-spacing-repair,abdc52e,"route-repair stage versions on 5_2_route_drt.odb of run trunk-check, 14 threads: 1 (uncommitted) the router again with the trunk sessions' guides; 2 (abdc52e) trunk guides along the wires; 4 (scratch clone, not on main) trunk wires FIXED with obstructions grown by 32 units on M6/M7",,,,,,,,"1: 11 violations through 3 iterations, then vector::_M_fill_insert in the guide tiles repair; 2: 0 violations after 6 iterations (28 min 47 s), routed-drc PASS, 17 trunk wires changed, rules report 2 nets 1.8 um off M6/M7, not taken further; 4: 2,707 violations after the first iteration, stopped"
+trunk-spacing,7e09326,"make route-repair then make signoff in the build folder of run trunk-check (synthesis to route kept, same inputs)",0.0065,0.0,0.0021,0,0,,,"route-repair: check names 11 violations, wires of 11 other nets removed and routed anew: 94, 12, 5, 1, 1, 0 violations (29 min 3 s); routed-drc PASS (0 violations); 17 trunk wires changed; rules report FAIL 2 trunk nets 1.8 um off M6/M7 (trunk-check 1 net 0.3 um); ECO setup +6.5 ps SS, hold +2.1 ps FF; skew 76.7 ps SS; SIGNOFF PASS (28 checks), setup +6.5 ps SS and hold +2.1 ps FF by sign-off; 836,292 um"

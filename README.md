@@ -9,53 +9,43 @@ of Table 5.3.3.3-1), and the block decodes code words made by an independent tra
 two pipeline stages of the chip's 256-bit downlink IQ bus. The block is one flat level, `prasiolite_uci`, on
 ASAP7 at 800 MHz, with 18 SRAM macros.
 
-![Routed design](runs/routed.png)
+![Routed design](runs/trunk-spacing-routed.png)
 
-The picture is the final database of release 1.7 (run release-1.7), drawn from its GDS by the script of
-`make routed-image`: M1 to M7 only (M2 light blue, M3 green, M4 orange, M5 red, M6 blue, M7 purple), with the
-memories as white blocks and the IQ band's M6 wires along the south edge, over the south memory row. The
-placed picture `runs/placed.png` is the same placement (release 1.7; releases 1.1 to 1.6 shared an earlier
-one).
+The picture is the final database of run trunk-spacing (commit 7e09326), drawn from its GDS by the script of
+`make routed-image`: M1 to M7 only (M2 light blue, M3 green, M4 orange, M5 red, M6 blue, M7 purple), with
+the memories as white blocks and the IQ band's M6 wires along the south edge, over the south memory row.
+Release 1.7's is `runs/routed.png`. The placed picture `runs/placed.png` is the placement of release 1.7,
+which every run since has kept (releases 1.1 to 1.6 shared an earlier one).
 
 ## Status
 
-**Release 1.7 is built and tagged `v1.7` on commit 170007d (branch `release-1.7`, merged into main), and
-`signoff` passes on it: SIGNOFF PASS, 27 checks passed.** `make signoff` on a clean clone with an empty build
-folder built every stage from synthesis to GDS, the ECO, the views, the rules report and the project checks
-(run release-1.7, `runs/release-1.7.rst`). It ran in four invocations in that folder as the release's
-commits came (502c9fe, d354454, 92dcf3f, 170007d), each stage rerunning only where its inputs changed. The
-block is still not done by the requirements' bar, which also asks for a clean rules report: the clock trunk
-rule fails, with 2 trunk nets leaving M6 and M7 for 2.1 um, so `make signoff` exits with an error. Every
-other rule, every project check and the views read-back pass. `signoff run --release` was not run, since
-the pending list holds the rules report.
+**`make signoff` on commit 7e09326 (run trunk-spacing, `runs/trunk-spacing.rst`) ends on SIGNOFF PASS,
+28 checks passed.** Every figure below comes from that run unless its source says otherwise. The block is
+still not done by the requirements' bar, which also asks for a clean rules report: the clock trunk layer
+rule fails on 2 of 758 trunk nets with 1.8 um off M6 and M7, one more net than before the route-repair
+stage, so `make signoff` exits with an error. The trunk rule's double spacing is met. Every other
+rule, every project check and the views read-back pass. No release is tagged from this run, and `signoff run
+--release` was not run, since the pending list holds the rules report.
 
-Release 1.7 carries an RTL change: `uci_result` raises `ue_done` in the cycle in which a UE becomes done
-(interface, cause table), so that a UE done at the ports before a core reset is counted (bench run
-`reset_core`). Its layout adds a clock skew session to the ECO stage, which slows the buffers of memories that arrive more than
-80 ps ahead of the latest register at SS (84.8 to 75.8 ps on this layout), and a slew step that moves the
-drivers of pins over 310 ps at SS to SLVT (323.3 to 305.9 ps). Both only swap threshold voltages on the
-routed database.
+The last release is 1.7 (tag `v1.7`, commit 170007d, branch `release-1.7`, merged into main), which passed
+sign-off (SIGNOFF PASS, 27 checks passed) with the same clock trunk rule failing on 2 nets with 2.1 um
+(`runs/release-1.7.rst`). Release 1.7 carries an RTL change: `uci_result` raises `ue_done` in the cycle in
+which a UE becomes done (interface, cause table), so that a UE done at the ports before a core reset is
+counted (bench run `reset_core`). Its layout adds a clock skew session to the ECO stage, which slows the
+buffers of memories that arrive more than 80 ps ahead of the latest register at SS, and a slew step that
+moves the drivers of pins over 310 ps at SS to SLVT. Both only swap threshold voltages on the routed
+database.
 
-Commits after 170007d on main change CI, checks and documents, and one flow step: commit 6672d88 ends the
-resize step with `global_connect`, since the new supply check found the 35 buffers of `repair_design` without
-supply connections on the placed database. Release 1.7 was built without it. Its clock-tree stage connects
-those pins itself, and a scratch detailed placement with them connected gave the same DEF as the release's,
-so the release layout is the one that the flow now builds up to the route stage. The route stage itself
-changed after release 1.7. After the two trunk sessions it runs the router's check on the trunk wires alone
-(`flow/route_trunk_check.tcl`), rewrites as `FIXED` the wire of every trunk net that the check does not
-name, so that the full detailed routing cannot rip it up, and makes every trunk wire `ROUTED` again after
-that routing (`flow/route_trunk_fixed.tcl`). The router skips violations between two fixed shapes, so a
-trunk wire with a violation stays `ROUTED`, for the full routing to repair. `make signoff` on commit 2660497,
-whose route stage fixed every trunk wire and wrote each trunk patch rectangle at the origin, fails sign-off on
-lvs, drc and routing. Run trunk-check (`runs/trunk-check.rst`) built commit ea3f622 with `make signoff` in a
-folder that started empty: the trunk check named 7 of 758 trunk nets in 8 violations, exactly the shorts and
-routing items of that failure, and left them `ROUTED`; the full routing ended with 0 violations; sign-off
-passes on it (SIGNOFF PASS, 28 checks passed; setup +6.5 ps at SS, hold +2.1 ps at FF). Its rules report
-fails on 1 trunk net with 0.3 um off M6 and M7 (release 1.7: 2 nets, 2.1 um), and
-`scripts/check_routed_drc.tcl` fails on its routed database with 11 metal spacing violations on M6 and M7,
-each between a trunk wire and another net closer than the trunk rule's double spacing, which the full
-routing did not see while the trunk wires were fixed. Both stand open below. No release is tagged from this
-run. Every figure below comes from run release-1.7 unless its source says otherwise.
+Main has the RTL of release 1.7. Its flow differs in one placement step, where commit 6672d88 ends the
+resize step with `global_connect` (a scratch detailed placement with those pins connected gave the same DEF
+as the release's), and in the route stage, which the specification describes (section "Power grid, clock
+tree and product rules"): the clock trunks are routed in sessions of their own, the router's check of their
+wires decides which are held `FIXED` through the full detailed routing, every trunk wire is `ROUTED` again
+after it, and the route-repair stage routes anew the other nets that the router's check then finds closer
+to a trunk wire than the trunk rule's double spacing, repairing what else it finds and rerouting trunk
+nets where it must, after which the router's own check of the routed database must find no violation
+(`make routed-drc`). Run trunk-spacing kept synthesis to the full detailed
+routing from run trunk-check (`runs/trunk-check.rst`), whose inputs are the same by content.
 
 Releases 1.0 (tag `v1.0`, commit ce47577) to 1.6 (`v1.6`, 061d789) stay available; 1.1 (`v1.1`, 544dea4),
 1.2 (`v1.2`, 43053ff), 1.3 (`v1.3`, eea7ac2), 1.4 (`v1.4`, 35c8a6c) and 1.5 (`v1.5`, 84aa3d9) lie between.
@@ -69,30 +59,31 @@ sides step moved far, one balancing buffer taken off the latest clock leaves on 
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock | 800 MHz at SS, 0.63 V, 100 C | +7.4 ps WNS at SS in `func` (met); -25.8 ps on 20 endpoints before the ECO stage; `shift` meets setup | release-1.7 |
-| hold | met at SS and FF | +2.3 ps at FF and +20.1 ps at SS (met) | release-1.7 |
-| core clock insertion delay | at most 350 ps | 277.1 ps SS, 191.6 ps FF by the project script on the final database with its SPEF | release-1.7 |
-| core clock skew | at most 80 ps | 75.8 ps SS, 56.8 ps FF (met): registers 209.6 to 277.1 ps, memories 201.3 to 232.4 ps at SS; 84.8 ps before the ECO's skew session | release-1.7 |
-| clock port skew, slew | signoff's bars | clk_core port skew 37.6 ps at SS against 62.5 ps; clock slew 59.19 ps against 60 ps; clk_iq and clk_apb pass | release-1.7 |
-| data slew | signoff's bars | no pin over 320 ps: worst 305.9 ps at SS, 276.8 ps at FF; capacitance passes | release-1.7 |
+| core clock | 800 MHz at SS, 0.63 V, 100 C | +6.5 ps WNS at SS in `func` (met); -23.4 ps on 17 endpoints before the ECO stage; `shift` meets setup (+2.15 ns) | trunk-spacing |
+| hold | met at SS and FF | +2.1 ps at FF and +20.1 ps at SS (met) | trunk-spacing |
+| core clock insertion delay | at most 350 ps | 276.4 ps SS, 190.9 ps FF by the project script on the final database with its SPEF | trunk-spacing |
+| core clock skew | at most 80 ps | 76.7 ps SS, 60.0 ps FF (met): registers 209.6 to 276.4 ps, memories 199.7 to 232.2 ps at SS; 84.1 ps before the ECO's skew session | trunk-spacing |
+| clock port skew, slew | signoff's bars | clk_core port skew 36.9 ps at SS against 62.5 ps; clock slew 59.19 ps against 60 ps; clk_iq and clk_apb pass | trunk-spacing |
+| data slew | signoff's bars | no pin over 320 ps: worst 305.9 ps at SS, 277.5 ps at FF; capacitance passes | trunk-spacing |
 | polar code word, N = 1,024 | at most 5,120 cycles | 4,988 at the ports for a code block that waits for no earlier code block of its UE (4,928 in the workload run); the decoder's own count is 4,909 | bench run `workload`, run polar-cycles-probe (`runs/polar-cycles-probe.rst`) |
 | standard code words | decoded | 25 code words (9 from sionna, 1 segmented, 5 hand-derived polar with parity-check bits, 10 hand-derived (32, O)) decoded by the model and by bench run `standard_codes` | `runs/rtl-freeze.rst` |
-| size | about 50,000 placed instances (estimate); 100,000 cells planned in the limits | 94,478 cells after synthesis, 101,984 standard cells and 18 memories in the final database (fill, decap and taps not counted) | release-1.7 |
-| outline | 2:1, 52% utilization at the floorplan | 2:1 274.86 x 137.43 um, 50.51% at the floorplan, 53.54% final | release-1.7 |
-| static IR drop | at most 3% per rail | 1.99% (14.0 mV) on VDD, 1.77% on VSS at TT with the workload's activity and 2 mW a memory | release-1.7 |
-| power | estimate | 122.6 mW at TT on the workload (memories at their stated figures only) | release-1.7 |
-| routing | clean | 0 violations, 836,381 um of wire | release-1.7 |
-| DRC | no class of error beyond a stock block's | clean: 0 violations of the 258 rules run, beside the markers of the rules that stock blocks break too | release-1.7 |
-| reserved M6 and M7 tracks | empty, 20% in evenly spaced groups | 129 groups, each matching the rule built from the track grids; 0 of 3,580,670 routed boxes in a group | rules report, release-1.7 |
-| padding | one site each side | 0 of 29,379 padded cells without a free site | rules report, release-1.7 |
-| clock trunk layers | M6 and M7 only | 2 of 758 trunk nets with 2.1 um off M6 and M7, both added by the full detailed routing (failing; release 1.6: 2 nets, 1.9 um; release 1.5: 34 nets, 40.1 um) | rules report, release-1.7 |
-| SLVT share | at most 35% of cells | 15.72% of the cells | checks on release-1.7 |
-| scan | 16 chains balanced within one flop, two domain changes | 16 chains of 758 to 759 flops over 12,130 flops, two domain changes through lockup latches; shift simulation passes through every chain | checks on release-1.7 |
-| supply connections | every instance | 0 of 524,370 supply pins open on the final database | supply check on release-1.7, CI on the placed database |
-| global routing | no overflow | 0 overflow | release-1.7 |
-| coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | release-1.7, CI |
-| mutants | 85% overall, 70% in control logic | 90% overall (27 of 30), 95% in control logic | release-1.7, CI |
-| final netlist matches the RTL | sign-off's `rtl` and `equiv` checks | pass | release-1.7 |
+| size | about 50,000 placed instances (estimate); 100,000 cells planned in the limits | 94,478 cells after synthesis, 101,984 standard cells and 18 memories in the final database (fill, decap and taps not counted) | trunk-spacing |
+| outline | 2:1, 52% utilization at the floorplan | 2:1 274.86 x 137.43 um, 50.51% at the floorplan, 53.54% final | trunk-spacing |
+| static IR drop | at most 3% per rail | 1.99% (14.0 mV) on VDD, 1.77% on VSS at TT with the workload's activity and 2 mW a memory | trunk-spacing |
+| power | estimate | 122.6 mW at TT on the workload (memories at their stated figures only) | trunk-spacing |
+| routing | clean | 0 violations, 836,292 um of wire | trunk-spacing |
+| trunk rule spacing | double spacing on M6 and M7 | 0 violations by the router's own check with every wire `ROUTED` | `make routed-drc`, trunk-spacing |
+| DRC | no class of error beyond a stock block's | clean: 0 violations of the 258 rules run, beside the markers of the rules that stock blocks break too | trunk-spacing |
+| reserved M6 and M7 tracks | empty, 20% in evenly spaced groups | 129 groups, each matching the rule built from the track grids; 0 of 3,580,308 routed boxes in a group | rules report, trunk-spacing |
+| padding | one site each side | 0 of 29,379 padded cells without a free site | rules report, trunk-spacing |
+| clock trunk layers | M6 and M7 only | 2 of 758 trunk nets with 1.8 um off M6 and M7, one rerouted by the full detailed routing and one by the route-repair stage (failing; 1 net, 0.3 um before the route-repair stage in run trunk-check; release 1.7: 2 nets, 2.1 um) | rules report, trunk-spacing |
+| SLVT share | at most 35% of cells | 15.70% of the cells | checks on trunk-spacing |
+| scan | 16 chains balanced within one flop, two domain changes | 16 chains of 758 to 759 flops over 12,130 flops, two domain changes through lockup latches; shift simulation passes through every chain | checks on trunk-spacing |
+| supply connections | every instance | 0 of 524,370 supply pins open on the final database | supply check on trunk-spacing, CI on the placed database |
+| global routing | no overflow | 0 overflow | trunk-check's global routing, kept by trunk-spacing |
+| coverage | 90% of lines and branches | 99.6% lines, 99.1% branches | trunk-spacing, CI |
+| mutants | 85% overall, 70% in control logic | 90% overall (27 of 30), 95% in control logic | trunk-spacing, CI |
+| final netlist matches the RTL | sign-off's `rtl` and `equiv` checks | pass | trunk-spacing |
 
 ## What is closed and what is open
 
@@ -121,15 +112,16 @@ Closed:
   clean clone (releases 1.6 and 1.7 and run closure-11 from an empty build folder; releases 1.2 to 1.5 on
   build folders whose earliest stages had the same inputs), the views read back, routing, DRC, LVS by
   tracing, IR drop and power passing.
-- Sign-off: SIGNOFF PASS on release 1.7 (and on releases 1.4 to 1.6), all 27 checks that apply, and on the
-  build of commit ea3f622 (run trunk-check), 28 checks passed, with lvs, drc and routing clean.
-- Setup and hold at SS and FF in both modes (release-1.7): the ECO stage swaps cells between SLVT, LVT and
-  RVT on the extracted routed database, which moves no wire (`runs/closure-04.rst`); 119 swaps took setup
-  from -25.8 to +7.4 ps, and sign-off read the same figures. The global-route stage times the input ports
+- Sign-off: SIGNOFF PASS on the build of commit 7e09326 (run trunk-spacing), 28 checks passed, with lvs,
+  drc and routing clean; on release 1.7 (and on releases 1.4 to 1.6), all 27 checks that apply.
+- Setup and hold at SS and FF in both modes (run trunk-spacing): the ECO stage swaps cells between SLVT,
+  LVT and RVT on the extracted routed database, which moves no wire (`runs/closure-04.rst`); 100 swaps took
+  setup from -23.4 to +6.5 ps, and sign-off read the same figures. The global-route stage times the input ports
   from the mean clock arrival on its routes and gives their paths 15 ps of extra hold margin
   (`runs/closure-08.rst`, `runs/closure-09.rst`).
-- Core clock insertion delay and skew (277.1 ps, 75.8 ps SS), clk_core port skew and clock slew
-  (release-1.7): the ECO stage's skew session slows the buffers of early memories (84.8 to 75.8 ps), clock sinks and tree buffers that a memory cuts off move to their side
+- Core clock insertion delay and skew (276.4 ps, 76.7 ps SS), clk_core port skew and clock slew
+  (run trunk-spacing): the ECO stage's skew session slows the buffers of early memories (84.1 to 76.7 ps),
+  clock sinks and tree buffers that a memory cuts off move to their side
   (`runs/closure-03.rst`), far registers get a clock-gate clone of their own, the latest leaves lose a
   balancing buffer on the global routes (`runs/closure-04.rst`), and clock gates whose registers see over
   65 ps of slew at SS on the global routes take the next size (`runs/closure-09.rst`).
@@ -140,42 +132,36 @@ Closed:
 - Reserved tracks and padding clean, and the reserved groups compared box by box with the rule built from the
   track grids (129 of 129 matching; `tests/cases/checks/reserved_groups.sh` sees a moved and a missing group
   fail).
+- Trunk rule spacing (run trunk-spacing): the router's own check of the routed database, every wire
+  `ROUTED` and the trunk rule applied (`make routed-drc`), finds 0 violations, and the route stage fails on
+  any (`runs/trunk-spacing.rst`).
 - Project scripts for the targets that `signoff` does not measure (`make checks`, `make rules`), each seen
   to fail on a changed copy of a database (`tests/cases/checks/`, `tests/cases/views/`).
 
 Open (each also stands in `signoff/pending`), with the attempts behind each:
 
-- Clock trunk layers, in the rules report: 1 of 758 trunk nets with 0.3 um off M6 and M7 in run
-  trunk-check; 2 of 758 trunk nets with 2.1 um in release 1.7 (2 of 943, 1.9 um in release 1.6; 34 nets, 40.1 um in release 1.5; 65 nets, 285.1 um in release 1.4). Attempts: a double-width trunk rule (route-02),
-  trees on the ports' nets only at minimum width and double spacing (route-05), trunk guides lifted to M6
-  and M7 (`runs/closure-02.rst`, `runs/closure-03.rst`: 1,271.1 to 245.3 um), trunk guides opened round the
-  reserved groups (`runs/closure-05.rst`, `runs/closure-06.rst`: 82.9 um at best), and, in the flow since
-  commit c01d639, guides on M6 and M7 over the pins with the trunks routed first (`runs/closure-06.rst`,
-  `runs/closure-07.rst`), and two ways of keeping neighbouring clock cells apart, dropped (`runs/closure-08.rst`,
-  `runs/closure-09.rst`: runs cts-z1 and cts-z2, the second 56 nets and 145.6 um), and, in the flow since
-  commits 768d5d3 and 061d789, the trunks routed in sessions of their own with M2 to M5 blocked outside
-  their pin windows, then the nets that stray again outside their own windows (`runs/closure-11.rst`: 11
-  nets, 11.0 um with the first session; 2 nets, 1.9 um with both). In release 1.7 the trunk sessions left
-  none; what is left is `clknet_1_0_0_clk_iq` (0.57 um on M5) and `clknet_3_4__leaf_clk_core_regs` (0.15 um
-  on M5), both added by the full detailed routing after the trunk sessions. Run trunk-repair-probe
-  (`runs/trunk-repair-probe.rst`) first rerouted the two nets on the routed database with every other net
-  held: without blockages the result was clean but the nets strayed further (5.25 um); with M4 and M5
-  blocked along them, `clknet_1_0_0_clk_iq` could not reach its buffer pin under the IQ band's M6 wires
-  without shorts. Its run 10 rewrote the trunk wires as `FIXED` before the full detailed routing, which the router does not
-  rip up, but put their patch rectangles at the origin, and the router does not check fixed shapes against
-  each other, so its clean figures say nothing of the trunk wires. The route stage now fixes only the trunk
-  wires that the router's check finds clean (above). In run trunk-check, that left 1 of 758 trunk nets
-  off M6 and M7: `clknet_3_4__leaf_clk_core_regs`, 0.3 um, its first piece 0.15 um on M5. It is one of the
-  7 that the check named (a V6 cut spacing and an M6 spacing violation after the trunk sessions), which
-  the full routing rerouted. `clknet_1_0_0_clk_iq` stayed fixed and on M6 and M7.
-- Trunk rule spacing, in run trunk-check: `scripts/check_routed_drc.tcl` on the routed database (all wires
-  `ROUTED` again) finds 11 metal spacing violations on M6 and M7, each between a trunk wire and another net
-  (for example `net15267` and `clknet_4_12__leaf_clk_core` at 186.68, 58.27 um on M6). The trunk rule
-  asks for double spacing on M6 and M7; while the trunk wires were fixed, the full routing put other nets at
-  less than that beside them and did not report it. Sign-off's routing check holds nets with a
-  non-default rule to the LEF's spacing only, and passes. Not yet repaired: an
-  incremental detailed routing after the trunk wires are `ROUTED` again, or a wider blockage round the fixed
-  wires, are the candidates; neither was tried.
+- Clock trunk layers, in the rules report: 2 of 758 trunk nets with 1.8 um off M6 and M7 in run
+  trunk-spacing. `clknet_3_4__leaf_clk_core_regs` has 0.15 um on M5 (and 0.3 um in all): it is one of the 7
+  trunk nets that the route stage's trunk check named and left `ROUTED`, and the full detailed routing
+  rerouted it. `clknet_3_5__leaf_clk_core_regs` has M3, M4 and M5 wire in place of an M7 jog (first piece
+  0.18 um on M5): the route-repair stage rerouted it where its jog stood too close to `net14447`. Before
+  the route-repair stage (run trunk-check, on the same full routing) it was 1 net with 0.3 um; releases 1.7,
+  1.6, 1.5 and 1.4 had 2 nets with 2.1 um, 2 with 1.9 um, 34 with 40.1 um and 65 with 285.1 um. Attempts: a
+  double-width trunk rule (route-02), trees on the ports' nets only at minimum width and double spacing
+  (route-05), trunk guides lifted to M6 and M7 (`runs/closure-02.rst`, `runs/closure-03.rst`: 1,271.1 to
+  245.3 um), trunk guides opened round the reserved groups (`runs/closure-05.rst`, `runs/closure-06.rst`:
+  82.9 um at best), guides on M6 and M7 over the pins with the trunks routed first (in the flow since commit
+  c01d639; `runs/closure-06.rst`, `runs/closure-07.rst`), two ways of keeping neighbouring clock cells apart,
+  dropped (`runs/closure-08.rst`, `runs/closure-09.rst`: the second 56 nets and 145.6 um), the trunks routed
+  in sessions of their own with M2 to M5 blocked outside their pin windows, then the nets that stray again
+  (in the flow since commits 768d5d3 and 061d789; `runs/closure-11.rst`: 2 nets, 1.9 um), rerouting the
+  stray nets on the routed database with every other net held (run trunk-repair-probe,
+  `runs/trunk-repair-probe.rst`: clean but 5.25 um, or shorts under the IQ band with M4 and M5 blocked), the
+  clean trunk wires held `FIXED` through the full routing (in the flow since commit ea3f622; run trunk-check:
+  1 net, 0.3 um), and, for the route-repair stage, four versions (`runs/trunk-spacing.rst`): the version in
+  the flow and one that let the router reroute trunk nets both left 2 nets with 1.8 um, and one that held
+  the trunk wires `FIXED` with obstructions for the trunk rule's spacing round them met 2,707 violations in
+  its first iteration and was stopped.
 - Noticed and left: on this netlist the side moves of the clock tree re-drive the level-1 buffers of the
   register tree of clk_core from the main tree, which leaves `clkbuf_0_clk_core_regs` and `clkbuf_regs_1_`
   driving nothing (the trunk sessions and the rules report pass such a net over). The buffers are not removed.
@@ -184,9 +170,8 @@ Open (each also stands in `signoff/pending`), with the attempts behind each:
   `scripts/check_routed_drc.tcl` report 0 and sign-off's DRC passes (`runs/trunk-repair-probe.rst`). Not
   traced.
 - Weakness of a project check: `scripts/check_routed_drc.tcl` runs the router's own check, which skips
-  violations between two fixed shapes (supply straps, blockages, pins and `FIXED` wires). On the routed
-  database that the route stage leaves, whose signal wires are all `ROUTED`, only violations among straps,
-  blockages and pins go unchecked by it (`tests/cases/checks/README.rst`).
+  violations between two fixed shapes. It rewrites every `FIXED` signal wire as `ROUTED` first, so only
+  violations among supply straps, blockages and pins go unchecked by it (`tests/cases/checks/README.rst`).
 - The cell count is above the requirement's estimate of 50,000 placed instances. `PE_PER_PATH` = 2 would
   save only 4.5% and miss the cycle requirement, so 4 stays (`runs/synth-01.rst`).
 - Not traced: the IQ clock's latency on the global routes rose by about 44 ps between scratch runs s6 and s7
@@ -197,7 +182,7 @@ Open (each also stands in `signoff/pending`), with the attempts behind each:
   8-bit HARQ-ACK on 40 REs). A polar HARQ-ACK placed before CSI part 1 can still be in the decoder when
   CSI part 1's last beat is accepted, with the same effect. The decoder's own count is not affected, and the
   workload's figure, which sign-off reads, is 4,928.
-- Margins are thin: hold +2.3 ps at FF, since the ECO aims at 2 ps of slack, and the clock slew is 59.19 ps
+- Margins are thin: hold +2.1 ps at FF, since the ECO aims at 2 ps of slack, and the clock slew is 59.19 ps
   against 60 ps (release 1.6: 50.75 ps), not traced.
 
 ## Building and testing
@@ -230,7 +215,9 @@ synthesis runs on one core.
 | `make place-report` | the placement report: timing, a global route for congestion, the drop estimate and the placed picture |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and placement targets that `signoff` does not measure |
-| `make cts`, `make global-route`, `make route` | clock trees, global and detailed routing |
+| `make cts`, `make global-route`, `make route` | clock trees, global routing, and detailed routing up to the full routing with every trunk wire `ROUTED` again |
+| `make route-repair` | the router's check of that database, then the router once more, which routes anew the other nets that the check names beside trunk wires and repairs what else it finds, then `make routed-drc` on its result, then the filler cells |
+| `make routed-drc` | the router's own check of a routed database (`ROUTED_DRC_DB`, `5_2_route.odb` by default) with every signal wire `ROUTED`; fails on any violation or unrouted net |
 | `make eco` | the ECO stage on the routed database: extraction in a session of its own, then setup and hold repair by threshold-voltage swaps only, on the extracted parasitics with the constraints read on the routed tree; `make final` takes its database |
 | `make final` | fill, GDS and the final report, one corner a session |
 | `make views`, `make views-check` | the hand-off views, and their read-back with the tools that consume them |

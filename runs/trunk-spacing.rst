@@ -63,8 +63,12 @@ Versions 1 to 4 ran as the ``route-repair`` stage (``make route-repair``) on the
    with that many violations its end could not be had in this session. Why the obstructions drew so many
    more violations than the trunk rule itself was not traced.
 
-A fifth version, version 3 without the guide replacement, was started as a scratch run beside sign-off
-and stopped in its first iteration (19 violations at 70%), to leave memory to sign-off; it gave no result.
+A fifth version, version 3 without the guide replacement, ran as a scratch session (the repair script
+alone, on the check report of version 3, 14 threads). Its first start, beside sign-off, was stopped in its
+first iteration to leave memory to sign-off. Started again after sign-off, beside ``.ci/run``: 32, 5 and 4
+violations after its first three iterations, and the fourth, the repair in guide tiles, stopped the
+session with ``Error: route_repair.tcl, 94 vector<bool>::_M_fill_insert``, as in version 1. With the trunk
+sessions' guides, the repair cannot go past its third iteration on this database.
 
 Check on the layout of run trunk-check
 --------------------------------------
@@ -137,5 +141,4 @@ The trunk rule's double spacing is met: the router's own check finds 0 violation
 ``clknet_3_5__leaf_clk_core_regs`` from the route-repair stage), more than the 1 net and 0.3 um before the
 route-repair stage. It stands in ``signoff/pending``. Not tried: a repair that leaves every trunk wire as it
 is without the obstructions of version 4 (for example the trunk nets held back, as the trunk check holds
-other nets, while the other nets are routed), and version 5 to its end. No release is tagged from this
-run.
+other nets, while the other nets are routed). No release is tagged from this run.

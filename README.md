@@ -158,10 +158,11 @@ Open (each also stands in `signoff/pending`), with the attempts behind each:
   stray nets on the routed database with every other net held (run trunk-repair-probe,
   `runs/trunk-repair-probe.rst`: clean but 5.25 um, or shorts under the IQ band with M4 and M5 blocked), the
   clean trunk wires held `FIXED` through the full routing (in the flow since commit ea3f622; run trunk-check:
-  1 net, 0.3 um), and, for the route-repair stage, four versions (`runs/trunk-spacing.rst`): the version in
-  the flow and one that let the router reroute trunk nets both left 2 nets with 1.8 um, and one that held
-  the trunk wires `FIXED` with obstructions for the trunk rule's spacing round them met 2,707 violations in
-  its first iteration and was stopped.
+  1 net, 0.3 um), and, for the route-repair stage, five versions (`runs/trunk-spacing.rst`): the version in
+  the flow and one that let the router reroute trunk nets both left 2 nets with 1.8 um, two that kept the
+  trunk sessions' guides stopped in the router's repair in guide tiles (`vector::_M_fill_insert`), and one
+  that held the trunk wires `FIXED` with obstructions for the trunk rule's spacing round them met 2,707
+  violations in its first iteration and was stopped.
 - Noticed and left: on this netlist the side moves of the clock tree re-drive the level-1 buffers of the
   register tree of clk_core from the main tree, which leaves `clkbuf_0_clk_core_regs` and `clkbuf_regs_1_`
   driving nothing (the trunk sessions and the rules report pass such a net over). The buffers are not removed.
@@ -199,7 +200,7 @@ run's final stages and sign-off run, against an aim of about 20 minutes. Its par
 the model tests and the case check 35 s; synthesis 7.7 min; floorplan and its checks 6.5 min; placement
 26.2 min, of which global placement took 21.0 min at 8 threads; the floorplan check and the early sign-off
 1.8 min. The sign-off groups (lock, design, bench, coverage, mutants) ran beside the flow and took 292 s.
-`.ci/run` on a clean clone of commit cb99a02 (the route stage's `FIXED` trunk wires) passed in 1,803 s on 2026-12-24 with nothing beside it. `.ci/run` on a clean clone of commit 20b46bd (the trunk repair probe and the routed DRC check) passed in 2,116 s on 2026-12-24, beside run 10 of that probe (12 threads of detailed routing). `.ci/run` on a clean clone of commit 67225ab (the release 1.7 records) passed in 1,563 s on 2026-12-24 with nothing beside it. `.ci/run` on a clean clone of commit 5d27744 (the scan chain and supply checks in CI, with the RTL of release 1.7) passed in 1,819 s on 2026-12-24, beside the release run's last detailed-routing iterations, ECO and final stages. `.ci/run` on a clean clone of commit 75698f4 (the release 1.6 records) passed in 1,516 s on 2026-12-23 with nothing beside it. `.ci/run` on a clean clone of commit 061d789 (release 1.6) passed in 1,578 s on 2026-12-23, beside the release run's last minutes of detailed routing, its ECO, final stage and views. `.ci/run` on a clean clone of commit 93a00b5 passed in 1,632 s, beside another run's global routing. CI on the landing of commit fe554cc passed in 2,516 s, on that of commit 59abb29 in 2,791 s, on that of commit 1314cae in 1,530 s, `.ci/run` on a clean clone of commit ceae4ed in 1,429 s, and on the landing of commit a81452a took 4,915 s; in run release-1.0 the placement report, with the
+`.ci/run` on a clean clone of commit 3fc2f3c (run trunk-spacing's records, with the route-repair stage of 7e09326) passed in 2,894 s on 2026-12-26, for its first half beside a scratch detailed-routing session at 14 threads (version 5 in `runs/trunk-spacing.rst`). `.ci/run` on a clean clone of commit cb99a02 (the route stage's `FIXED` trunk wires) passed in 1,803 s on 2026-12-24 with nothing beside it. `.ci/run` on a clean clone of commit 20b46bd (the trunk repair probe and the routed DRC check) passed in 2,116 s on 2026-12-24, beside run 10 of that probe (12 threads of detailed routing). `.ci/run` on a clean clone of commit 67225ab (the release 1.7 records) passed in 1,563 s on 2026-12-24 with nothing beside it. `.ci/run` on a clean clone of commit 5d27744 (the scan chain and supply checks in CI, with the RTL of release 1.7) passed in 1,819 s on 2026-12-24, beside the release run's last detailed-routing iterations, ECO and final stages. `.ci/run` on a clean clone of commit 75698f4 (the release 1.6 records) passed in 1,516 s on 2026-12-23 with nothing beside it. `.ci/run` on a clean clone of commit 061d789 (release 1.6) passed in 1,578 s on 2026-12-23, beside the release run's last minutes of detailed routing, its ECO, final stage and views. `.ci/run` on a clean clone of commit 93a00b5 passed in 1,632 s, beside another run's global routing. CI on the landing of commit fe554cc passed in 2,516 s, on that of commit 59abb29 in 2,791 s, on that of commit 1314cae in 1,530 s, `.ci/run` on a clean clone of commit ceae4ed in 1,429 s, and on the landing of commit a81452a took 4,915 s; in run release-1.0 the placement report, with the
 same inputs, took 41.9 min, most of it a global route for congestion that no CI check reads. Since commit
 c00a585 the report is a stage of its own (`make place-report`), which `make signoff` runs and CI does not. What is left is the flow through
 global placement, which the requirements place in CI; its threads are part of the stage hashes (8), and
